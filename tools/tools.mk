@@ -1,0 +1,75 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQ := eqcheck
+
+SYNTH_THREADS := 4
+SIM_THREADS := 2
+EQ_THREADS := 4
+
+# synthesis
+# arguments: top, SDC, sources, black boxes, parameters
+# A failed or unmatched SDC line (SDC-002) and registers that no clock reaches (SDC-003) are only warnings
+# to the tool, so the log is searched for them and the run fails.
+define synthesize
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SDC=$(2) SYNTH_FILES="$(3)" SYNTH_BLACKBOXES="$(4)" \
+	SYNTH_PARAMETERS="$(5)" SYNTH_UNITS=$(6) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
+		|| { tail -n 20 $(@D)/synth.log; exit 1; }
+	@if grep -E 'SDC-00[23]' $(@D)/synth.log; then exit 1; fi
+	@grep -E 'FLOW-040' $(@D)/synth.log
+endef
+
+$(PARTITION_NETLIST): $(PARTITION_RTL) constraints/ekf_partition.func.sdc tools/synth.tcl
+	$(call synthesize,ekf_partition,constraints/ekf_partition.func.sdc,$(PARTITION_RTL),,$(PARTITION_PARAMETERS),0)
+
+$(TOP_NETLIST): $(TOP_RTL) constraints/ekf_top.func.sdc tools/synth.tcl
+	$(call synthesize,ekf_top,constraints/ekf_top.func.sdc,$(TOP_RTL),ekf_partition,,0)
+
+$(BUILD)/synth/units_fma%/ekf_partition.v: $(PARTITION_RTL) constraints/ekf_partition.func.sdc tools/synth.tcl
+	$(call synthesize,ekf_partition,constraints/ekf_partition.func.sdc,$(PARTITION_RTL),,FMA_COUNT=$*,1)
+
+# simulation
+# Each run of the bench is built and run from the project root, as the cases are read from there.
+SIM_FILES = $(TOP_RTL) $(wildcard tb/models/*.sv) $(BENCH_FILES)
+
+.PHONY: sim
+sim: $(SIM_FILES)
+	@mkdir -p $(BUILD)/sim
+	@printf '%s\n' $(SIM_FILES) > $(BUILD)/sim/files.f
+	@failed=0; \
+	while read -r run; do \
+		name=$$(echo "$$run" | tr -c 'A-Za-z0-9=_\n' '_'); \
+		$(SIM) sim -f $(BUILD)/sim/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(SIM_THREADS) \
+			$$run +period_ns=$(CORE_PERIOD_NS) > $(BUILD)/sim/$$name.log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BUILD)/sim/$$name.log)" = "BENCH PASS" ]; then \
+			echo "pass $$run"; \
+		else \
+			echo "FAIL $$run (exit $$status, $(BUILD)/sim/$$name.log)"; failed=$$((failed + 1)); \
+		fi; \
+	done < <(python3 scripts/design_info.py plusargs designs/ekf_top.json); \
+	test $$failed -eq 0
+
+# equivalence of the partition's last netlist with its RTL, scan held off
+# The checker refuses paths through symbolic links and inputs in its working folder, so it runs in the
+# resolved folder with its inputs one level down.
+EQ_PARTITION_DIR = $(BUILD)/eq/ekf_partition
+EQ_PARTITION_NETLIST ?= $(PARTITION_NETLIST)
+
+.PHONY: eq-partition
+eq-partition: $(EQ_PARTITION_NETLIST) $(PARTITION_NETLIST) tools/eq_partition.yaml tools/netlist_drop_ports.py
+	rm -rf $(EQ_PARTITION_DIR)
+	mkdir -p $(EQ_PARTITION_DIR)/in
+	$(SYNTH) ref --top ekf_partition $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -G ,$(PARTITION_PARAMETERS)) \
+		--remove-port scan_out -o $(EQ_PARTITION_DIR)/in/ref.v --findings $(EQ_PARTITION_DIR)/in/findings.txt \
+		$(PARTITION_RTL) > $(EQ_PARTITION_DIR)/ref.log 2>&1
+	python3 tools/netlist_drop_ports.py $(EQ_PARTITION_NETLIST) $(EQ_PARTITION_DIR)/in/net.v ekf_partition scan_out
+	cp -r $(dir $(PARTITION_NETLIST))stages $(EQ_PARTITION_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')|" -e "s|@THREADS@|$(EQ_THREADS)|" \
+		tools/eq_partition.yaml > $(EQ_PARTITION_DIR)/job.yaml
+	cd "$$(realpath $(EQ_PARTITION_DIR))" && $(EQ) --config job.yaml > verdict.txt 2>&1 \
+		|| { tail -n 20 verdict.txt; exit 1; }
+	@grep -h 'Verdict' $(EQ_PARTITION_DIR)/verdict.txt
