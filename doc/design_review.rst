@@ -1,0 +1,168 @@
+Quinault-EKF design review
+==========================
+
+The plan of the filter bank was reviewed before design work, against the
+requirements and the locked limits, by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across the levels
+and corners, the clock and power plans, and the design's own hazards. Rows 1
+to 11 are the faults that review showed. Rows 12 to 14 are three further
+cases that also hold for the plan. Every fix is part of the Quinault-EKF
+specification and interface as they stand. Bench runs are runs of the
+top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - With 4-entry intakes, a full intake stops the whole spine. A frame of
+       2,048 measurements in random ID order took 196 to 222 us in a queue
+       model, mostly over the 200 us budget, while the update interval
+       still read 512 cycles.
+     - high
+     - Intakes of 16 entries (167 to 186 us in the same model). The
+       interface states the frame time for ID order and for random order.
+     - bench run random256, which prints its frame time, and the queue
+       model ``model/queue.py`` for the full frame (neither in the tree
+       yet)
+   * - 2
+     - The last measurement of a frame goes to ``u_part7`` and the
+       start-of-frame measurement follows one cycle later with a commit
+       pending. An idle test of the partitions passes while that
+       measurement is still on the spine, the copy starts, and it is
+       filtered with a mix of two parameter sets.
+     - medium
+     - A frame marker travels in order to all eight intakes. Each partition
+       stops at the marker, and the copy runs when all eight wait.
+     - bench run commit, against the model (not in the tree yet)
+   * - 3
+     - A fabric reset at copy word 10 leaves a mixed set or an applied
+       commit. An AHB write in the first cycle after a fabric reset changes
+       a word not yet copied. After a core reset alone, the first
+       start-of-frame copied the shadow set with no commit while software
+       could be rewriting it.
+     - high
+     - The core owns the copy and reads shadow words that no reset clears.
+       The slave refuses shadow and COMMIT writes while a commit is pending
+       or a copy runs, and during the lockout after a fabric reset. After a
+       core reset nothing is accepted until a commit has been copied.
+     - bench runs copy_reset, core_reset and fabric_reset, each with an
+       access in the first cycle after the reset (not in the tree yet)
+   * - 4
+     - A NaN parameter makes every update fault and keep its predicted
+       state, which is NaN, so no track recovers once the host corrects
+       it. A new track with zero disparity gets Z = +inf and is stored as
+       valid.
+     - medium
+     - No fault writes a value that is not finite. An initialization fault
+       leaves the record invalid, an update with a prediction that is not
+       finite writes the record back as read, and the other update faults
+       write back the predicted values.
+     - bench run faults: NaN parameter then a corrected commit, zero and
+       negative disparity at initialization, a determinant of S that is
+       not positive, a predicted depth that is not positive (not in the
+       tree yet)
+   * - 5
+     - A 64-word register file cannot hold the fault fallback. The
+       predicted state and covariance (27 words), with the inverse of S,
+       the innovation and P H^T, peak at about 70 live words during the
+       covariance update, before parameters and constants.
+     - medium
+     - The register file is sized from the scheduler's peak count of live
+       values (about 80 words), and the scheduler fails if the peak
+       exceeds the file.
+     - the scheduler's check in ``model/schedule.py``, seen to fail once
+       with a file too small (not in the tree yet)
+   * - 6
+     - The shift-mode clock entry of the limits matched every clock, so
+       ``fabric_clk`` in shift mode was held to the 30 ps setup
+       uncertainty of ``core_clk`` instead of its own 75 ps.
+     - medium
+     - The limits name ``core_clk`` and ``fabric_clk`` in each mode.
+     - the sign-off sdc check in shift mode
+   * - 7
+     - The locked cell ceilings (48,000 for a partition, 24,000 for the
+       top) are twice the planned counts, so a partition well over its
+       plan still passes the size check.
+     - not changed
+     - Kept as ceilings, because the planned counts are estimates and
+       synthesis settings alone move a count by half. The design is held
+       to 24,000 and 12,000 instances at the first synthesis, where
+       ``FMA_COUNT`` is chosen, and the counts are tracked in ``runs/``.
+     - the first-synthesis count per unit in ``runs/`` (not in the tree
+       yet)
+   * - 8
+     - A goal on macro area cannot tell the new banking from the withdrawn
+       one. Fourteen 16.72 x 42 um macros and seven 16.72 x 84 um macros
+       both cover 9,831.36 um2.
+     - medium
+     - The goal is removed. A script of the project checks that no
+       netlist, DEF or GDS of either level contains ``fakeram_256x128``.
+     - that script in ``scripts/``, seen to fail once on a netlist that
+       contains the withdrawn macro (not in the tree yet)
+   * - 9
+     - IR counted each SRAM at 3.8 mW instead of 1.5 mW. The view charges
+       1.345 pJ on every clock edge (2.15 mW at 800 MHz) and 0.13 mW of
+       leakage, and sign-off adds the locked 1.5 mW on top.
+     - medium
+     - The store gates the macros' clock with the chip enable, so the
+       view's share is small and the IR figures rest on the 1.5 mW per
+       macro.
+     - the power and IR figures of the first full sign-off run, with the
+       macro power listed (not run yet)
+   * - 10
+     - The insertion budget of 330 ps at the top and 250 ps in the
+       partition (580 ps nominal) reads 609 ps with the 5% late derate,
+       over the 600 ps cap.
+     - medium
+     - Budgets are late arrivals at SS with the derate: 310 ps at the top,
+       250 ps in the partition, top flops at most 570 ps.
+     - the project's insertion and skew script on the flat design, with
+       the sign-off derates (not in the tree yet)
+   * - 11
+     - A 2:1 bypass returns the right record only when the next read comes
+       one cycle after the write-back. An earlier read of the same track
+       returns the old record.
+     - medium
+     - The write-back and the next record read are in consecutive cycles,
+       the read second, and the schedule fixes both.
+     - bench run same_track: back-to-back updates of one track in one
+       partition with no other traffic (not in the tree yet)
+   * - 12
+     - A fabric reset between the frame marker and the parameter copy
+       clears the pending commit. The core then never copies, and all
+       eight partitions wait at the marker forever.
+     - high
+     - Copy busy is set in the core before the first marker and held until
+       the release, so the commit counts as started and completes.
+     - bench run copy_reset, with a fabric reset between the marker and
+       the copy (not in the tree yet)
+   * - 13
+     - The asynchronous assertion of a reset synchronizer reaches the D
+       inputs of synchronous-reset flops at an arbitrary time. Port flops
+       such as ``meas_ready``, ``res_valid`` and ``ahb_readyout`` can go
+       metastable, and the pending flag can clear a cycle apart from the
+       write-phase flag of the slave.
+     - high
+     - Two plain flops follow the asynchronously cleared pair in each
+       reset synchronizer, so the internal reset is asserted on a clock
+       edge as well as released on one.
+     - the sign-off crossing check of the top, and bench runs core_reset
+       and fabric_reset with the reset asserted in mid-traffic (not in the
+       tree yet)
+   * - 14
+     - An AHB write whose address phase the bus accepted while the slave
+       was in reset was answered OKAY and lost.
+     - medium
+     - ``ahb_readyout`` is held low in reset. The accepted address phase is
+       recorded and answered with ERROR after the reset.
+     - bench run ahb_reset (not in the tree yet)
+
+Simulation cannot show metastability, so the runs named in row 13 cover
+only the port states around a reset, and the structure itself rests on the
+crossing check.
