@@ -219,8 +219,8 @@ intake of the partition that the next word is routed to has no room.
      - start the track afresh (initialization), whatever the record holds
    * - [108]
      - start of frame
-     - first measurement of a frame; applies a pending commit (section
-       Frame change)
+     - first measurement of a frame, which applies a pending commit
+       (section Frame change)
    * - [127:109]
      - zero
      - ignored by the top
@@ -689,7 +689,7 @@ the top between two results of one partition is 512 cycles on average.
    * - in ID order
      - 131,072 core cycles (164 us)
    * - in random ID order, 16-entry intakes
-     - 167 to 186 us (figures of the plan's queue model, until the
+     - 167 to 186 us (planning figures of a queue model, until the
        project's queue model reports its own)
    * - budget
      - 200 us
