@@ -1,0 +1,25 @@
+include = "signoff/ekf_partition.limits.toml"
+design = "designs/ekf_partition.json"
+
+[files]
+synth = "build/synth/ekf_partition/ekf_partition.v"
+def = "build/ekf_partition/final.def"
+gds = "build/ekf_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ekf_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ekf_partition.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in the scan flops and stitches the four chains, and functional mode holds scan_en low"
