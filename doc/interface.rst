@@ -28,7 +28,7 @@ clock          frequency period   domain
 The two clocks are asynchronous to each other. ``core_rst_n`` resets the
 core domain and ``fabric_rst_n`` the fabric domain. Both are active low, can
 be asserted at any time, and must be held low for at least two cycles of
-their own clock. Each is released inside the design on an edge of its own
+their own clock. Each is released inside the design on an edge of that
 clock (section Resets).
 
 ========== ============ ============= ==========================================
@@ -157,7 +157,7 @@ Top ports
      - in
      - 1
      - static
-     - scan shift enable, also the test enable of every clock gate
+     - scan shift enable, also the test enable of the clock gates
    * - ``test_mode``
      - in
      - 1
@@ -177,7 +177,7 @@ Top ports
 Scan chains 0 to 3 each run through the partition chain of the same number
 in ``u_part0``, ``u_part1`` and so on to ``u_part7``. Chain 4 holds the top
 flops of the core domain and chain 5 those of the fabric domain. The chains
-are stitched in the layout, so in RTL simulation every ``scan_out`` bit is
+are stitched in the layout, so in RTL simulation all ``scan_out`` bits are
 low. Chain lengths are given by the netlist.
 
 
@@ -242,7 +242,7 @@ result that cannot leave holds back the partition that made it, and the
 stall reaches ``meas_ready`` through the intakes and the spine. No result is
 lost or repeated.
 
-Each measurement gives exactly one result. The results of one partition
+Each measurement gives one result. The results of one partition
 leave in the order of their measurements. The order between partitions is
 free (section Ordering).
 
@@ -503,8 +503,8 @@ and releases them with ``frame_go``. Copy busy then falls. Intakes keep
 accepting measurements while their partition waits. A start-of-frame
 measurement with no commit pending changes nothing.
 
-Every measurement ahead of the start-of-frame measurement is filtered with
-the old set, and that measurement and every one after it with the new set.
+Measurements ahead of the start-of-frame measurement are filtered with the
+old set, and that measurement and those after it with the new set.
 Seen from the pins:
 
 * The commit applies to a start-of-frame measurement that the top accepts 16
@@ -639,11 +639,11 @@ Ordering
        Each column stage alternates priority between the results of its own
        partitions and those coming from the west.
    * - measurements for a full intake
-     - the spine stops and every later measurement waits, whatever its
+     - the spine stops and all later measurements wait, whatever their
        partition. Order is kept.
    * - commit and start-of-frame measurement
      - a commit pending when the start-of-frame measurement passes the
-       distributor applies to it and every measurement after it. One that
+       distributor applies to it and to all measurements after it. One that
        becomes pending later waits for the next start-of-frame measurement,
        or is copied at once if it is the first after a core reset. Bounds
        seen from the pins are in section Frame change.
@@ -698,8 +698,8 @@ the top between two results of one partition is 512 cycles on average.
 Partition interface
 -------------------
 
-Every partition input is captured in a flop next to its pin, and every
-output leaves from a flop. ``core_rst_n`` of a partition is a registered
+All partition inputs are captured in flops next to their pins, and all
+outputs leave from flops. ``core_rst_n`` of a partition is a registered
 copy of the top's synchronized core reset, so the partition uses it as a
 synchronous reset.
 
@@ -817,7 +817,7 @@ When a frame marker reaches the head of the intake and no update is
 running, the partition raises ``frame_wait`` and holds it until a
 ``frame_go`` pulse. The marker then leaves the intake and ``frame_wait``
 falls. Parameter words written while the partition waits, or before its
-first measurement after a reset, apply to every measurement that follows.
+first measurement after a reset, apply to the measurements that follow.
 
 
 Track record

@@ -212,7 +212,7 @@ register-file word and writes the sequencer's microcode table
 keeps every dependent read at least five cycles after the producing read,
 and at least 16 cycles after a reciprocal's read. The schedule also fixes
 the record read cycle, the write-back cycle and the result cycle. Both
-programs last the full slot, so the update interval never depends on data.
+programs last the full slot, so the update interval does not depend on data.
 The write-back of one slot and the record read of the next are in
 consecutive cycles, the read second. The register file is sized from the
 scheduler's peak count of live values, with the predicted state and
@@ -282,8 +282,8 @@ on ``scan_en``). The macro's kit model shows unknown read data when its
 enable was low and ORs write data into the array. The record register is
 therefore loaded only in the cycle after a read, and the project's
 simulations use a model of the macro that writes correctly. The macro has a
-typical view only, so every timing and power figure that involves it is an
-estimate.
+typical view only, so timing and power figures that involve it are
+estimates.
 
 After a core reset the store writes zero to all 256 addresses (256 cycles)
 and the partition holds its ``meas_ready`` low until that clear has
@@ -297,7 +297,7 @@ The west input stage registers the measurement link, decodes the track ID
 into the 106-bit partition word and a partition number, and drives one
 measurement bus east along the spine. Each of the four column stages
 registers the bus and offers the word to its upper or lower partition, or
-passes it on. Ready is registered at every stage behind a two-entry skid
+passes it on. Ready is registered at each stage behind a two-entry skid
 buffer, so no combinational path runs along the spine. The measurement for
 partition p passes column stages 0 to floor(p/2).
 
@@ -325,8 +325,8 @@ A frame change travels in order with the data. When a start-of-frame
 measurement reaches the distributor and the synchronized commit request is
 set, the core sets copy busy and then sends a frame marker to all eight
 intakes ahead of the measurement. A partition stops when the marker is at
-the head of its intake and its current update has finished, so every
-measurement of the old frame has been filtered with the old set. When all
+the head of its intake and its current update has finished, so all
+measurements of the old frame have been filtered with the old set. When all
 eight wait, the core copies the shadow words over the parameter bus,
 acknowledges the request and pulses ``frame_go``. Copy busy falls after the
 release.
@@ -353,7 +353,7 @@ Resets
 ``core_rst_n`` and ``fabric_rst_n`` each pass an ``ekf_reset_sync``: two
 asynchronously cleared flops followed by two plain flops. The plain flops
 make the assertion synchronous as well as the release, so a flop with a
-synchronous reset never sees its reset change at an arbitrary time. All
+synchronous reset does not see its reset change at an arbitrary time. All
 other flops have a synchronous reset or none, because no ASAP7 scan flop has
 an asynchronous reset. Each partition gets a registered copy of the
 synchronized core reset on its ``core_rst_n`` pin.
@@ -487,7 +487,7 @@ Power
 The partition grid uses M1 and M2 rails and M5 and M6 straps, and reaches the
 macros' M4 power pins through M5 straps over them. The top grid is a mesh on
 M8 and M9 that reaches the partitions' M6 straps through via stacks and
-the spine's own grid below. The top is fed at the SoC's bump sites, one per
+the spine's grid below. The top is fed at the SoC's bump sites, one per
 rail every 50 um in each direction, on the M9 straps under a 16 um pad.
 
 The 3% static drop allowed per rail is shared between the levels, because
@@ -541,7 +541,7 @@ budgets count from the mean clock arrival at the registers.
      - BUFx2_ASAP7_75t_R
      - 5 fF
 
-Every partition pin has a flop on both sides, one in the partition next to
+Each partition pin has a flop on both sides, one in the partition next to
 the pin and one in a top column stage in the spine. The longest run between
 them is from a column stage to the far end of its partition's pin edge,
 about half the partition width plus half the spine, some 115 + 18 = 133 um.
@@ -575,7 +575,7 @@ take 256 x 512 = 131,072 cycles or 164 us with ``FMA_COUNT`` = 1, inside the
 ``FMA_COUNT`` = 2 the same frame takes 82 us.
 
 The spine delivers measurements in arrival order, so a measurement for a
-partition whose intake is full stops every measurement behind it. The low
+partition whose intake is full stops all measurements behind it. The low
 ID bits select the partition, which keeps all eight busy on an ID-ordered
 stream. In random ID order the queue model used in planning gives 196 to
 222 us with 4-entry intakes and 167 to 186 us with the 16 entries chosen.
