@@ -44,21 +44,27 @@ write_netlist $out/$top.v
 write_register_record $out/registers.tsv
 
 # unconstrained endpoints
-# A register input or output port that no start point reaches is tied off, so it has no path to time.
+# An endpoint that no start point reaches is tied off, and one reached only from a black box is timed
+# later against the block's own view, so neither counts here.
 set unconstrained {}
 foreach pin [concat [all_registers -data_pins] [all_outputs]] {
     if {[get_property $pin slack_max] < 1e29} {
         continue
     }
-    if {[llength [get_fanin -to $pin -startpoints_only]] == 0} {
-        continue
+    set sources {}
+    foreach start [get_fanin -to $pin -startpoints_only] {
+        if {[get_property $start is_port] || [get_property [$start instance] ref_name] ni $env(SYNTH_BLACKBOXES)} {
+            lappend sources $start
+        }
     }
-    lappend unconstrained [get_full_name $pin]
+    if {[llength $sources]} {
+        lappend unconstrained [get_full_name $pin]
+    }
 }
 set report [open $out/unconstrained.txt w]
 puts $report [join $unconstrained \n]
 close $report
 if {[llength $unconstrained]} {
-    puts "synth.tcl: [llength $unconstrained] unconstrained endpoints, listed in $out/unconstrained.txt"
+    puts "[llength $unconstrained] unconstrained endpoints, listed in $out/unconstrained.txt"
     exit 1
 }
