@@ -47,10 +47,27 @@ cases-check:
 	python3 -m model.cases --out tests/cases --check
 	python3 -m model.schedule --fma-count 1 --out rtl/ekf_microcode.sv --check
 
+# the partition through global placement, as the layout flow names it
+.PHONY: partition-placed
+partition-placed: $(PARTITION_PLACED_DEF) $(PARTITION_PLACED_NETLIST)
+	@test -n "$(PARTITION_PLACED_DEF)" -a -n "$(PARTITION_PLACED_NETLIST)" \
+		|| { echo "the layout flow names no placed partition"; exit 1; }
+
 # the project's own checks on what has been built
-checks: synth
-	python3 scripts/check_withdrawn_macro.py $(BUILD)/synth $(BUILD)/ekf_partition $(BUILD)/ekf_top
-	python3 scripts/vt_share.py --max-pct 32 $(PARTITION_NETLIST) $(TOP_NETLIST)
+.PHONY: vt-share withdrawn-macro floorplan-check
+checks: vt-share withdrawn-macro floorplan-check
+
+vt-share: $(PARTITION_NETLIST) $(TOP_NETLIST)
+	python3 scripts/vt_share.py --max-pct 32 $^ $(wildcard $(PARTITION_PLACED_DEF))
+
+withdrawn-macro:
+	python3 scripts/check_withdrawn_macro.py $(BUILD)/synth $(BUILD)/ekf_partition $(BUILD)/ekf_top $(BUILD)/signoff
+
+floorplan-check: scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py $(PARTITION_PLACED_DEF)
+
+print-%:
+	@echo $($*)
 
 ci:
 	bash .ci/run
