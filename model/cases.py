@@ -64,8 +64,14 @@ class Case:
         return len(self.parameter_sets) - 1
 
     def commit(self, index):
+        # a later commit waits for every result, so no earlier start-of-frame can still take it
+        later = self.bank.parameters is not None
+        if later:
+            self.wait_results()
         self.stimulus.append((OPCODE_COMMIT, index))
         self.bank.commit(self.parameter_sets[index])
+        if later:
+            self.idle(COMMIT_SETTLE_CYCLES)
 
     def wait_copy(self):
         self.stimulus.append((OPCODE_WAIT_COPY, 0))
@@ -192,7 +198,6 @@ def build_commit():
     world.advance(old)
     run_frame(case, world, old, order[:16], False)
     case.commit(turn_index)
-    case.idle(COMMIT_SETTLE_CYCLES)
     run_frame(case, world, old, order[16:-1], False, first=False)
 
     # the last measurement of the frame goes to partition 7, and the old set must give another result than the new
@@ -209,12 +214,11 @@ def build_commit():
     world.advance(turn)
     run_frame(case, world, turn, order, False)
 
-    # frame 3 ends on partition 6, and its commit comes right at the frame start
+    # frame 3 ends on partition 6, and the next commit comes just before frame 4 starts
     world.advance(turn)
     ending_on_six = [t for t in order if t != 30] + [30]
     run_frame(case, world, turn, ending_on_six, False)
     case.commit(slow_index)
-    case.idle(COMMIT_SETTLE_CYCLES)
     world.advance(slow)
     run_frame(case, world, slow, order, False)
     case.wait_results()
@@ -262,17 +266,14 @@ def build_faults():
 
     # a NaN parameter set, then the corrected one
     case.commit(broken_index)
-    case.idle(COMMIT_SETTLE_CYCLES)
     world.advance(good)
     run_frame(case, world, good, healthy, False)
     case.commit(good_index)
-    case.idle(COMMIT_SETTLE_CYCLES)
     world.advance(good)
     run_frame(case, world, good, healthy, False)
 
     # zero covariance and noise make the innovation covariance singular
     case.commit(degenerate_index)
-    case.idle(COMMIT_SETTLE_CYCLES)
     world.advance(degenerate)
     singular = [40, 41, 42, 43]
     run_frame(case, world, degenerate, singular, True)
