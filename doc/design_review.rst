@@ -27,9 +27,9 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - high
      - Intakes of 16 entries (167 to 186 us in the same model). The
        interface states the frame time for ID order and for random order.
-     - bench run random256, which prints its frame time, and the queue
-       model ``model/queue.py`` for the full frame (neither in the tree
-       yet)
+     - the project's queue model ``model/queue.py``: 169.0 to 183.7 us with
+       16 entries and 195.4 to 214.6 us with 4, over 20 random orders. Bench
+       run random256, which prints its frame time (not in the tree yet).
    * - 2
      - The last measurement of a frame goes to ``u_part7`` and the
        start-of-frame measurement follows one cycle later with a commit

@@ -687,10 +687,9 @@ the top between two results of one partition is 512 cycles on average.
    * - frame of 2,048 measurements
      - frame time
    * - in ID order
-     - 131,072 core cycles (164 us)
-   * - in random ID order, 16-entry intakes
-     - 167 to 186 us (planning figures of a queue model, until the
-       project's queue model reports its own)
+     - 131,086 core cycles (163.9 us)
+   * - in random ID order
+     - 169.0 to 183.7 us over 20 random orders
    * - budget
      - 200 us
 

@@ -577,8 +577,18 @@ take 256 x 512 = 131,072 cycles or 164 us with ``FMA_COUNT`` = 1, inside the
 The spine delivers measurements in arrival order, so a measurement for a
 partition whose intake is full stops all measurements behind it. The low
 ID bits select the partition, which keeps all eight busy on an ID-ordered
-stream. In random ID order the queue model used in planning gives 196 to
-222 us with 4-entry intakes and 167 to 186 us with the 16 entries chosen.
-These planning figures stand until the project's queue model
-(``model/queue.py``) reports its own. The limits hold the update interval
-measured by the testbench's workload run to 512 cycles.
+stream. The queue model (``python3 -m model.queue``) follows the input
+stage, the column stages with their skid buffers and the intakes cycle by
+cycle, with one update per 512 cycles in each partition.
+
+============================ ====================== ======================
+frame of 2,048 measurements  16-entry intakes       4-entry intakes
+============================ ====================== ======================
+ID order                     163.9 us               163.9 us
+random ID order, 20 seeds    169.0 to 183.7 us      195.4 to 214.6 us
+============================ ====================== ======================
+
+The 14 cycles above 131,072 in ID order are the fill of the spine. With 4
+entries most random frames miss the 200 us budget, which is why the intake
+has 16. The limits hold the update interval measured by the testbench's
+workload run to 512 cycles.
