@@ -29,7 +29,8 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
        interface states the frame time for ID order and for random order.
      - the project's queue model ``model/queue.py``: 169.0 to 183.7 us with
        16 entries and 195.4 to 214.6 us with 4, over 20 random orders. Bench
-       run random256, which prints its frame time (not in the tree yet).
+       run random256, which prints its frame time (case generated, run not
+       in the tree yet).
    * - 2
      - The last measurement of a frame goes to ``u_part7`` and the
        start-of-frame measurement follows one cycle later with a commit
@@ -39,7 +40,8 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - medium
      - A frame marker travels in order to all eight intakes. Each partition
        stops at the marker, and the copy runs when all eight wait.
-     - bench run commit, against the model (not in the tree yet)
+     - bench run commit, against the model (case generated, run not in the
+       tree yet)
    * - 3
      - A fabric reset at copy word 10 leaves a mixed set or an applied
        commit. An AHB write in the first cycle after a fabric reset changes
@@ -52,7 +54,8 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
        or a copy runs, and during the lockout after a fabric reset. After a
        core reset nothing is accepted until a commit has been copied.
      - bench runs copy_reset, core_reset and fabric_reset, each with an
-       access in the first cycle after the reset (not in the tree yet)
+       access in the first cycle after the reset (runs not in the tree
+       yet)
    * - 4
      - A NaN parameter makes every update fault and keep its predicted
        state, which is NaN, so no track recovers once the host corrects
@@ -65,8 +68,8 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
        write back the predicted values.
      - bench run faults: NaN parameter then a corrected commit, zero and
        negative disparity at initialization, a determinant of S that is
-       not positive, a predicted depth that is not positive (not in the
-       tree yet)
+       not positive, a predicted depth that is not positive (case
+       generated with all six causes, run not in the tree yet)
    * - 5
      - A 64-word register file cannot hold the fault fallback. The
        predicted state and covariance (27 words), with the inverse of S,
@@ -76,15 +79,16 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - The register file is sized from the scheduler's peak count of live
        values (about 80 words), and the scheduler fails if the peak
        exceeds the file.
-     - the scheduler's check in ``model/schedule.py``, seen to fail once
-       with a file too small (not in the tree yet)
+     - the scheduler's check in ``model/schedule.py``. The update peaks at
+       78 live values in the 80-word file, and with ``--words 70`` the
+       scheduler fails (78 values live at cycle 339).
    * - 6
      - The shift-mode clock entry of the limits matched every clock, so
        ``fabric_clk`` in shift mode was held to the 30 ps setup
        uncertainty of ``core_clk`` instead of its own 75 ps.
      - medium
      - The limits name ``core_clk`` and ``fabric_clk`` in each mode.
-     - the sign-off sdc check in shift mode
+     - the sign-off sdc check in shift mode (configured, not run yet)
    * - 7
      - The locked cell ceilings (48,000 for a partition, 24,000 for the
        top) are twice the planned counts, so a partition well over its
@@ -103,8 +107,9 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - medium
      - The goal is removed. A script of the project checks that no
        netlist, DEF or GDS of either level contains ``fakeram_256x128``.
-     - that script in ``scripts/``, seen to fail once on a netlist that
-       contains the withdrawn macro (not in the tree yet)
+     - ``scripts/check_withdrawn_macro.py``, seen to fail on a netlist that
+       contains the withdrawn macro. It passes on the synthesis netlists
+       built so far, and layouts are not built yet.
    * - 9
      - IR counted each SRAM at 3.8 mW instead of 1.5 mW. The view charges
        1.345 pJ on every clock edge (2.15 mW at 800 MHz) and 0.13 mW of
@@ -132,7 +137,8 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - The write-back and the next record read are in consecutive cycles,
        the read second, and the schedule fixes both.
      - bench run same_track: back-to-back updates of one track in one
-       partition with no other traffic (not in the tree yet)
+       partition with no other traffic (case generated, run not in the
+       tree yet)
    * - 12
      - A fabric reset between the frame marker and the parameter copy
        clears the pending commit. The core then never copies, and all
@@ -152,9 +158,9 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - Two plain flops follow the asynchronously cleared pair in each
        reset synchronizer, so the internal reset is asserted on a clock
        edge as well as released on one.
-     - the sign-off crossing check of the top, and bench runs core_reset
-       and fabric_reset with the reset asserted in mid-traffic (not in the
-       tree yet)
+     - the sign-off crossing check of the top (configured, not run yet),
+       and bench runs core_reset and fabric_reset with the reset asserted
+       in mid-traffic (not in the tree yet)
    * - 14
      - An AHB write whose address phase the bus accepted while the slave
        was in reset was answered OKAY and lost.

@@ -128,7 +128,7 @@ result register is free.
        clear after reset
      - 2,500
    * - ``ekf_regfile``
-     - about 80 words of 32 bits, three read ports and one write port per
+     - 80 words of 32 bits, three read ports and one write port per
        pipeline, one clock gate per word
      - 10,000
    * - ``ekf_fma``
@@ -177,7 +177,7 @@ cycle work
 ===== ==========================================================================
 
 An operation that reads in cycle 5 sees the result. Stage 4 drives the
-write port of about 80 words, so it must leave about 150 ps of the 1.25 ns
+write port of the 80 words, so it must leave about 150 ps of the 1.25 ns
 cycle for that fan-out.
 
 The reciprocal unit is iterative with a fixed latency. Its result is written
@@ -210,14 +210,51 @@ A scheduler (``model/schedule.py``) gives each operation a cycle and a
 register-file word and writes the sequencer's microcode table
 (``rtl/ekf_microcode.sv``, generated and committed with its generator). It
 keeps every dependent read at least five cycles after the producing read,
-and at least 16 cycles after a reciprocal's read. The schedule also fixes
-the record read cycle, the write-back cycle and the result cycle. Both
-programs last the full slot, so the update interval does not depend on data.
-The write-back of one slot and the record read of the next are in
-consecutive cycles, the read second. The register file is sized from the
+and at least 16 cycles after a reciprocal's read. Both programs last the
+full slot, so the update interval does not depend on data. The schedule
+fixes the cycles of the slot below (``python3 -m model.schedule``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - slot cycle
+     - ``FMA_COUNT`` = 1
+     - ``FMA_COUNT`` = 2
+   * - record read
+     - 0
+     - 0
+   * - program chosen (init or update)
+     - 2
+     - 2
+   * - first issue
+     - 4
+     - 4
+   * - last issue of the update
+     - 403
+     - 203
+   * - write-back record assembled
+     - 410 to 418
+     - 210 to 214
+   * - result register loaded
+     - 419
+     - 215
+   * - record written back
+     - 511
+     - 255
+   * - peak live values (update)
+     - 78
+     - 74
+
+The write-back is the last cycle of a slot and the record read of the next
+slot follows in the next cycle, so the just-written-track bypass covers a
+track updated in consecutive slots. The result is loaded well before the
+write-back so that the result register is normally free again when the next
+slot starts. The register file has 80 words. Its size is taken from the
 scheduler's peak count of live values, with the predicted state and
 covariance held for the fault fallback included, and the scheduler fails if
-the peak exceeds the file.
+the peak exceeds the file. With ``FMA_COUNT`` = 1 the FMA issues in 77% of
+the cycles of an update slot.
 
 Faults
 ~~~~~~
