@@ -136,8 +136,8 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - medium
      - The write-back and the next record read are in consecutive cycles,
        the read second, and the schedule fixes both.
-     - bench run same_track: back-to-back updates of one track in one
-       partition with no other traffic (case generated, run not in the
+     - bench run same_track, with back-to-back updates of one track in one
+       partition and no other traffic (case generated, run not in the
        tree yet)
    * - 12
      - A fabric reset between the frame marker and the parameter copy

@@ -391,8 +391,8 @@ word and ``ahb_addr[1:0]`` is ignored.
      - COMMIT
      - read/write
      - 0
-     - write: 1 in bit 0 requests a commit, 0 does nothing.
-       Read: bit 0 is the commit pending flag (STATUS bit 0).
+     - A write of 1 to bit 0 requests a commit, and a write of 0 does
+       nothing. Bit 0 reads as the commit pending flag (STATUS bit 0).
    * - 0x084
      - STATUS
      - read only
@@ -441,7 +441,7 @@ Bits 1 to 4 come from the core domain through two-flop synchronizers and
 follow the core with a delay of up to four fabric cycles. The unused bits of
 COMMIT and STATUS read as zero.
 
-An OKAY response has no wait state: ``ahb_readyout`` is high and
+An OKAY response has no wait state, with ``ahb_readyout`` high and
 ``ahb_resp`` low in the single data-phase cycle. An ERROR response takes two
 cycles, the first with ``ahb_readyout`` low and ``ahb_resp`` high, the
 second with both high. ``ahb_rdata`` is defined only in the cycle that
@@ -616,7 +616,7 @@ and at most eight fabric cycles after ``ahb_readyout`` rises. A write
 offered in the first cycle after a fabric reset therefore ends with ERROR
 and changes nothing, whether the bus accepts its address phase during the
 reset or after it. Reads work as soon as ``ahb_readyout`` is high. A
-fabric reset never disturbs the core: results keep coming, and the
+fabric reset does not disturb the core. Results keep coming, and the
 partitions keep the parameter set they hold.
 
 

@@ -3,8 +3,8 @@ Quinault-EKF specification
 
 Quinault-EKF is the stereo point-track filter bank of the automotive stereo
 camera SoC. It keeps 2,048 point tracks and, for each track and frame, runs
-one extended Kalman filter step: an ego-motion prediction with process
-noise, then an update from the track's stereo measurement (u, v and
+one extended Kalman filter step, an ego-motion prediction with process
+noise followed by an update from the track's stereo measurement (u, v and
 disparity). The bank is built in ASAP7 at 800 MHz as eight hardened
 partitions (``ekf_partition``, instances ``u_part0`` to ``u_part7``) of 256
 tracks and a top level (``ekf_top``) that distributes measurements, collects
