@@ -110,16 +110,55 @@ def build(seed):
     return stream
 
 
+def from_case(folder, partition):
+    # the measurements and results of one partition in a case of the whole bank
+    stream = Stream()
+    words = [int(line, 16) for line in (folder / "params.hex").read_text().split()]
+    count = len(ekf_program.PARAMETER_NAMES)
+    for start in range(0, len(words), count):
+        stream.parameter_sets.append(words[start:start + count])
+    pending = None
+    first = True
+    for line in (folder / "stim.hex").read_text().split():
+        op, payload = int(line[:2], 16), int(line[2:], 16)
+        if op == 0x02:
+            pending = payload & 0xFF
+            if first:
+                stream.steps.append((MARKER, pending))
+                pending, first = None, False
+        elif op == 0x01:
+            if (payload >> 108) & 1 and pending is not None:
+                stream.steps.append((MARKER, pending))
+                pending = None
+            track = (payload >> 96) & 0x7FF
+            if track & 7 == partition:
+                word = payload & ((1 << 96) - 1)
+                stream.steps.append((SEND, word | (track >> 3) << 96 | ((payload >> 107) & 1) << 104))
+        elif op == 0x03:
+            stream.steps.append((WAIT, 0))
+    for line in (folder / "expect.hex").read_text().split():
+        value = int(line, 16)
+        if (value >> 192) & 7 == partition:
+            stream.expected.append(value & ~(7 << 192))
+            stream.causes.add((value >> 227) & 7)
+    return stream
+
+
 def main():
     parser = argparse.ArgumentParser(description="stimulus and expected results of the partition bench")
     parser.add_argument("--out", default="build/partition/bench")
     parser.add_argument("--seed", type=int, default=3)
+    parser.add_argument("--case", help="take one partition's share of a case folder instead")
+    parser.add_argument("--partition", type=int, default=0)
     arguments = parser.parse_args()
 
-    stream = build(arguments.seed)
+    if arguments.case:
+        stream = from_case(Path(arguments.case), arguments.partition)
+    else:
+        stream = build(arguments.seed)
     stream.write(Path(arguments.out))
     print(f"{len(stream.expected)} results, causes {sorted(stream.causes)}")
-    if stream.causes != set(range(7)):
+    if not arguments.case and stream.causes != set(range(7)):
         print("not every fault cause occurs", file=sys.stderr)
         return 1
     return 0

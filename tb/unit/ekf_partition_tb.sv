@@ -35,6 +35,7 @@ module ekf_partition_tb;
   int                          received = 0;
   int                          mismatches = 0;
   logic                        window = 1'b0;
+  logic                        windowed = 1'b0;
   logic                        backpressure = 1'b0;
   longint                      last_result_cycle = -1;
   logic                        last_in_window = 1'b0;
@@ -183,6 +184,7 @@ module ekf_partition_tb;
         end
         8'h06: begin
           window <= payload[0];
+          windowed <= 1'b1;
         end
         default: begin
           $display("BENCH FAIL unknown step %h", stimulus[step]);
@@ -199,9 +201,9 @@ module ekf_partition_tb;
     $display("results %0d of %0d, mismatches %0d", received, sent, mismatches);
     $display("update interval %0d to %0d cycles over %0d full-rate updates, slot %0d",
              interval_min, interval_max, intervals, SLOT);
-    if (mismatches != 0 || received != sent || intervals == 0) begin
+    if (mismatches != 0 || received != sent || windowed && intervals == 0) begin
       $display("BENCH FAIL");
-    end else if (!backpressure && (interval_min != SLOT || interval_max != SLOT)) begin
+    end else if (windowed && !backpressure && (interval_min != SLOT || interval_max != SLOT)) begin
       $display("BENCH FAIL update interval");
     end else begin
       $display("BENCH PASS");
