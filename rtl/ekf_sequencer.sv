@@ -93,6 +93,9 @@ module ekf_sequencer
   logic [AGE_BITS-1:0]     age;
   logic [AGE_BITS-1:0]     next_age;
 
+  logic [PIPES-1:0][31:0]  written_probe;
+  logic [31:0]             operand_probe;
+  logic                    probe_from_operand;
   logic [PIPES-1:0][31:0]  probe_value;
   logic [PIPES-1:0][2:0]   probe_finite;
   logic [PIPES-1:0][2:0]   probe_positive;
@@ -228,8 +231,9 @@ module ekf_sequencer
   end
 
   // fault probes
-  // A probe captures the value written in its cycle, or on pipeline 0 an
-  // input word read through operand port 0, and is judged one cycle later.
+  // Written values are captured on every cycle without an enable or a
+  // select, because the FMA result reaches this flop as late as it reaches
+  // the register file. Input words read through port 0 have their own flop.
   for (genvar p = 0; p < PIPES; p++) begin : g_probe
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -242,13 +246,28 @@ module ekf_sequencer
     end
 
     always_ff @(posedge clk) begin
-      if (finite_cause[p] != 3'd0 || positive_cause[p] != 3'd0) begin
-        if (p == 0 && probe_operand) begin
-          probe_value[p] <= operand_data[0];
-        end else begin
-          probe_value[p] <= reg_write_data[p];
-        end
-      end
+      written_probe[p] <= reg_write_data[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_from_operand <= 1'b0;
+    end else begin
+      probe_from_operand <= probe_operand;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_operand) begin
+      operand_probe <= operand_data[0];
+    end
+  end
+
+  always_comb begin
+    probe_value = written_probe;
+    if (probe_from_operand) begin
+      probe_value[0] = operand_probe;
     end
   end
 

@@ -201,7 +201,9 @@ module ekf_partition_tb;
     $display("results %0d of %0d, mismatches %0d", received, sent, mismatches);
     $display("update interval %0d to %0d cycles over %0d full-rate updates, slot %0d",
              interval_min, interval_max, intervals, SLOT);
-    if (mismatches != 0 || received != sent || windowed && intervals == 0) begin
+    if (sent == 0) begin
+      $display("BENCH FAIL no stimulus read from %s", folder);
+    end else if (mismatches != 0 || received != sent || windowed && intervals == 0) begin
       $display("BENCH FAIL");
     end else if (windowed && !backpressure && (interval_min != SLOT || interval_max != SLOT)) begin
       $display("BENCH FAIL update interval");
