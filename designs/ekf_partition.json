@@ -56,7 +56,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/layout.mk",
-    "sdc": ["constraints/ekf_partition.func.sdc", "constraints/ekf_partition.shift.sdc"]
+    "sdc": ["constraints/ekf_partition.func.sdc"]
   },
   "goal": {"figure": "bench_update_interval_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -26,38 +26,18 @@
   ],
   "inc": [],
   "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
-    },
-    {
-      "port": "fabric_clk",
-      "period_ns": 2.5,
-      "target_ns": 2.5
-    }
+    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5}
   ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
-    {
-      "port": "fabric_rst_n",
-      "active": "low",
-      "sync": false
-    }
+    {"port": "fabric_rst_n", "active": "low", "sync": false}
   ],
   "bench": {
     "top": "ekf_tb",
-    "files": [
-      "tb/ekf_tb.sv"
-    ],
+    "files": ["tb/ekf_tb.sv"],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",
       "+test=frame64",
@@ -74,24 +54,12 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/ekf_program.py",
-  "macros": [
-    "fakeram_256x64",
-    "ekf_partition"
-  ],
+  "macros": ["fakeram_256x64", "ekf_partition"],
   "platform": "asap7",
   "flow": {
     "config": "flow/layout.mk",
-    "sdc": [
-      "constraints/ekf_top.func.sdc",
-      "constraints/ekf_top.shift.sdc"
-    ]
+    "sdc": ["constraints/ekf_top.func.sdc"]
   },
-  "goal": {
-    "figure": "bench_update_interval_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
+  "goal": {"figure": "bench_update_interval_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
 }

@@ -18,6 +18,14 @@ sdc = ["constraints/ekf_partition.shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# the partition's own port budgets, from the spine distances, with every partition pin registered on both sides
+[[timing.port]]
+name = "*"
+input_ns = [0.03, 0.625]
+output_ns = [0.03, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -24,6 +24,72 @@ lef = "build/ekf_partition/ekf_partition.lef"
 gds = "build/ekf_partition/final.gds"
 lib = { slow = "build/ekf_partition/ekf_partition_slow.lib", fast = "build/ekf_partition/ekf_partition_fast.lib" }
 
+# port budgets beyond the locked functional ones: the links in shift mode, the scan ports, and the
+# drivers of the clock, reset and test inputs
+[[timing.port]]
+name = "meas_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.625]
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+load_ff = 5.0
+
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
