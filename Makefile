@@ -6,6 +6,7 @@ BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 
 # slow corner Liberty of the kit, the store macro last
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VT_FLAVOURS := RVT LVT SLVT
 SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS), \
@@ -54,8 +55,8 @@ partition-placed: $(PARTITION_PLACED_DEF) $(PARTITION_PLACED_NETLIST)
 		|| { echo "the layout flow names no placed partition"; exit 1; }
 
 # the project's own checks on what has been built
-.PHONY: vt-share withdrawn-macro floorplan-check
-checks: vt-share withdrawn-macro floorplan-check
+.PHONY: vt-share withdrawn-macro floorplan-check scan-check
+checks: vt-share withdrawn-macro floorplan-check scan-check
 
 vt-share: $(PARTITION_NETLIST) $(TOP_NETLIST)
 	python3 scripts/vt_share.py --max-pct 32 $^ $(wildcard $(PARTITION_PLACED_DEF))
@@ -63,8 +64,12 @@ vt-share: $(PARTITION_NETLIST) $(TOP_NETLIST)
 withdrawn-macro:
 	python3 scripts/check_withdrawn_macro.py $(BUILD)/synth $(BUILD)/ekf_partition $(BUILD)/ekf_top $(BUILD)/signoff
 
-floorplan-check: scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py $(PARTITION_PLACED_DEF)
+floorplan-check:
+	python3 scripts/check_floorplan.py floorplan $(PARTITION_PLACED_DEF) --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+		$(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram_256x64.lef
+
+scan-check:
+	python3 scripts/check_floorplan.py scan $(PARTITION_PLACED_DEF)
 
 print-%:
 	@echo $($*)
