@@ -103,7 +103,16 @@ module ekf_fma (
     end
     rows[STAGE1_ROWS] = {{SUM_BITS{1'b0}}, {SUM_BITS{1'b0}}};
     rows[STAGE1_ROWS+1] = {{SUM_BITS{1'b1}}, PRODUCT_OFFSET};
-    return compress_known(rows, TREE2_ROWS, TREE2_LEVELS, index);
+    held = compress_known(rows, TREE2_ROWS, TREE2_LEVELS, index);
+
+    // The addend's sign-extension bits reach the last level once inverted and
+    // once as they are, so the top of the sum row is one and of the carry row zero.
+    if (index == 0) begin
+      held = held | {SUM_BITS'(3'b111) << (SUM_BITS - 3), SUM_BITS'(3'b111) << (SUM_BITS - 3)};
+    end else begin
+      held = held | {SUM_BITS'(2'b11) << (SUM_BITS - 2), {SUM_BITS{1'b0}}};
+    end
+    return held;
   endfunction
 
   // operand registers
@@ -288,7 +297,7 @@ module ekf_fma (
   logic              inf_sign_s1;
   logic              zero_sign_s1;
 
-  // bits that the tree leaves at zero get no flop
+  // bits that the tree leaves constant get no flop
   for (genvar row = 0; row < STAGE1_ROWS; row++) begin : hold_rows
     localparam logic [2*SUM_BITS-1:0] KNOWN = stage1_known(row);
 
