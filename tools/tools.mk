@@ -14,7 +14,8 @@ EQ_THREADS := 4
 define synthesize
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SDC=$(2) SYNTH_FILES="$(3)" SYNTH_BLACKBOXES="$(4)" \
+	@echo "synthesis of $(1) into $(@D)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SDC=$(2) SYNTH_FILES="$(3)" SYNTH_BLACKBOXES="$(4)" \
 	SYNTH_PARAMETERS="$(5)" SYNTH_UNITS=$(6) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
 		|| { tail -n 20 $(@D)/synth.log; exit 1; }
@@ -54,22 +55,39 @@ sim: $(SIM_FILES)
 	test $$failed -eq 0
 
 # equivalence of the partition's last netlist with its RTL, scan held off
-# The checker refuses paths through symbolic links and inputs in its working folder, so it runs in the
-# resolved folder with its inputs one level down.
+# The RTL is proved against the synthesized netlist with the synthesis stages as hints, and that netlist
+# against the layout's, register by register. A direct proof of the layout's netlist leaves registers
+# unpaired, since its nets no longer match the hints. The checker refuses paths through symbolic links and
+# inputs in its working folder, so each job runs in the resolved folder with its inputs one level down.
+# The layout job turns off the control rule, which flags pulses on data pins that repair buffers leave.
 EQ_PARTITION_DIR = $(BUILD)/eq/ekf_partition
 EQ_PARTITION_NETLIST ?= $(PARTITION_NETLIST)
+EQ_LIBERTY = $(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')
+
+define eq_job
+	@sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(EQ_THREADS)|" $(2) > $(1)/job.yaml
+	@cd "$$(realpath $(1))" && $(EQ) --config job.yaml > verdict.txt 2>&1 || { tail -n 20 verdict.txt; exit 1; }
+	@grep -h 'Verdict' $(1)/verdict.txt
+endef
 
 .PHONY: eq-partition
-eq-partition: $(EQ_PARTITION_NETLIST) $(PARTITION_NETLIST) tools/eq_partition.yaml tools/netlist_drop_ports.py
-	rm -rf $(EQ_PARTITION_DIR)
-	mkdir -p $(EQ_PARTITION_DIR)/in
-	$(SYNTH) ref --top ekf_partition $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -G ,$(PARTITION_PARAMETERS)) \
-		--remove-port scan_out -o $(EQ_PARTITION_DIR)/in/ref.v --findings $(EQ_PARTITION_DIR)/in/findings.txt \
-		$(PARTITION_RTL) > $(EQ_PARTITION_DIR)/ref.log 2>&1
-	python3 tools/netlist_drop_ports.py $(EQ_PARTITION_NETLIST) $(EQ_PARTITION_DIR)/in/net.v ekf_partition scan_out
-	cp -r $(dir $(PARTITION_NETLIST))stages $(EQ_PARTITION_DIR)/in/stages
-	sed -e "s|@LIBERTY@|$(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')|" -e "s|@THREADS@|$(EQ_THREADS)|" \
-		tools/eq_partition.yaml > $(EQ_PARTITION_DIR)/job.yaml
-	cd "$$(realpath $(EQ_PARTITION_DIR))" && $(EQ) --config job.yaml > verdict.txt 2>&1 \
-		|| { tail -n 20 verdict.txt; exit 1; }
-	@grep -h 'Verdict' $(EQ_PARTITION_DIR)/verdict.txt
+eq-partition: $(EQ_PARTITION_NETLIST) $(PARTITION_NETLIST) tools/eq_partition.yaml tools/eq_partition_layout.yaml tools/netlist_drop_ports.py
+	@rm -rf $(EQ_PARTITION_DIR)
+	@mkdir -p $(EQ_PARTITION_DIR)/rtl/in $(EQ_PARTITION_DIR)/layout/in
+	@echo "equivalence of $(PARTITION_NETLIST) with the RTL"
+	@$(SYNTH) ref --top ekf_partition $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -G ,$(PARTITION_PARAMETERS)) \
+		--remove-port scan_out -o $(EQ_PARTITION_DIR)/rtl/in/ref.v --findings $(EQ_PARTITION_DIR)/rtl/in/findings.txt \
+		$(PARTITION_RTL) > $(EQ_PARTITION_DIR)/rtl/ref.log 2>&1
+	@python3 tools/netlist_drop_ports.py $(PARTITION_NETLIST) $(EQ_PARTITION_DIR)/rtl/in/net.v ekf_partition scan_out
+	@cp -r $(dir $(PARTITION_NETLIST))stages $(EQ_PARTITION_DIR)/rtl/in/stages
+	$(call eq_job,$(EQ_PARTITION_DIR)/rtl,tools/eq_partition.yaml)
+	@if [ "$(EQ_PARTITION_NETLIST)" != "$(PARTITION_NETLIST)" ]; then \
+		echo "equivalence of $(EQ_PARTITION_NETLIST) with $(PARTITION_NETLIST)"; \
+		python3 tools/netlist_drop_ports.py $(PARTITION_NETLIST) $(EQ_PARTITION_DIR)/layout/in/synth.v ekf_partition scan_out && \
+		python3 tools/netlist_drop_ports.py $(EQ_PARTITION_NETLIST) $(EQ_PARTITION_DIR)/layout/in/layout.v ekf_partition scan_out && \
+		$(MAKE) --no-print-directory eq-partition-layout; \
+	fi
+
+.PHONY: eq-partition-layout
+eq-partition-layout:
+	$(call eq_job,$(EQ_PARTITION_DIR)/layout,tools/eq_partition_layout.yaml)
