@@ -4,6 +4,7 @@
     "rtl/ekf_pkg.sv",
     "rtl/ekf_sram_256x64.sv",
     "rtl/ekf_clock_gate.sv",
+    "rtl/ekf_fma_lead_one.sv",
     "rtl/ekf_fma.sv",
     "rtl/ekf_recip.sv",
     "rtl/ekf_regfile.sv",
@@ -23,12 +24,14 @@
   "bench": {
     "top": "ekf_tb",
     "files": [
+      "rtl/ekf_spine_pkg.sv",
       "rtl/ekf_sync.sv",
       "rtl/ekf_reset_sync.sv",
+      "rtl/ekf_skid_buffer.sv",
       "rtl/ekf_meas_input.sv",
       "rtl/ekf_meas_column.sv",
       "rtl/ekf_res_column.sv",
-      "rtl/ekf_res_output.sv",
+      "rtl/ekf_param_column.sv",
       "rtl/ekf_param_copy.sv",
       "rtl/ekf_ahb_slave.sv",
       "rtl/ekf_top.sv",
