@@ -53,12 +53,15 @@ module ekf_res_column
   assign load = upper_take | lower_take | through_take;
   assign empty_next = ~load & ~(east_valid & ~east_ready);
 
-  // the partition number goes into the low bits of the track ID
+  // The stage register is empty in any cycle where one of the ready flops
+  // is high, so it loads from the offered source whether or not a word
+  // arrives. This keeps the partitions' res_valid pins out of the data
+  // enable. The partition number goes into the low bits of the track ID.
   always_comb begin
-    if (upper_take) begin
+    if (upper_res_ready) begin
       load_data = upper_res_data;
       load_data[RESULT_ID_LSB +: RESULT_PART_BITS] = UPPER_PART;
-    end else if (lower_take) begin
+    end else if (lower_res_ready) begin
       load_data = lower_res_data;
       load_data[RESULT_ID_LSB +: RESULT_PART_BITS] = LOWER_PART;
     end else begin
@@ -67,7 +70,7 @@ module ekf_res_column
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (upper_res_ready || lower_res_ready || through_take) begin
       east_data <= load_data;
     end
   end
