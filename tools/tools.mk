@@ -42,7 +42,7 @@ sim: $(SIM_FILES)
 	@printf '%s\n' $(SIM_FILES) > $(BUILD)/sim/files.f
 	@failed=0; \
 	while read -r run; do \
-		name=$$(echo "$$run" | tr -c 'A-Za-z0-9=_\n' '_'); \
+		name=$$(echo "$$run" | sed -e 's/^+//' -e 's/[^A-Za-z0-9=_]/_/g'); \
 		$(SIM) sim -f $(BUILD)/sim/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(SIM_THREADS) \
 			$$run +period_ns=$(CORE_PERIOD_NS) > $(BUILD)/sim/$$name.log 2>&1; \
 		status=$$?; \
