@@ -3,6 +3,7 @@ module ekf_intake
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 hold,
   input  logic                 meas_valid,
   output logic                 meas_ready,
@@ -38,10 +39,22 @@ module ekf_intake
   assign take = pop & head_valid;
   assign next_count = count + {4'd0, arrived} - {4'd0, take};
 
-  // fifo
-  always_ff @(posedge clk) begin
-    if (arrived) begin
-      entries[write_ptr] <= data_pin;
+  // fifo entries, one clock gate each
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic enable;
+    logic entry_clk;
+
+    assign enable = arrived & (write_ptr == 4'(entry));
+
+    ekf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= data_pin;
     end
   end
 

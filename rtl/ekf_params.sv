@@ -3,6 +3,7 @@ module ekf_params
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        param_valid,
   input  logic [PARAM_INDEX_BITS-1:0] param_index,
   input  logic [31:0]                 param_data,
@@ -34,12 +35,22 @@ module ekf_params
 
   assign release_pulse = go_pin;
 
-  // parameter words
+  // parameter words, one clock gate each
   for (genvar word = 0; word < PARAM_COUNT; word++) begin : g_word
-    always_ff @(posedge clk) begin
-      if (valid_pin && index_pin == PARAM_INDEX_BITS'(word)) begin
-        params[32*word +: 32] <= data_pin;
-      end
+    logic enable;
+    logic word_clk;
+
+    assign enable = valid_pin & (index_pin == PARAM_INDEX_BITS'(word));
+
+    ekf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      params[32*word +: 32] <= data_pin;
     end
   end
 

@@ -76,6 +76,7 @@ module ekf_partition
   ekf_intake u_intake (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .hold       (clearing),
     .meas_valid (meas_valid),
     .meas_ready (meas_ready),
@@ -101,6 +102,7 @@ module ekf_partition
   ekf_params u_params (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .param_valid   (param_valid),
     .param_index   (param_index),
     .param_data    (param_data),
@@ -112,6 +114,7 @@ module ekf_partition
   ekf_result u_result (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .load        (result_load),
     .result_word (result_word),
     .full        (result_full),

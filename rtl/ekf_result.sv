@@ -3,6 +3,7 @@ module ekf_result
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   load,
   input  logic [RESULT_BITS-1:0] result_word,
   output logic                   full,
@@ -14,6 +15,7 @@ module ekf_result
   logic ready_pin;
   logic judge;
   logic taken;
+  logic data_clk;
 
   always_ff @(posedge clk) begin
     ready_pin <= res_ready;
@@ -34,10 +36,16 @@ module ekf_result
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      res_data <= result_word;
-    end
+  // result word
+  ekf_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    res_data <= result_word;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module ekf_intake_tb;
 
   logic                 clk = 1'b0;
   logic                 rst_n = 1'b0;
+  logic                 scan_en = 1'b0;
   logic                 hold = 1'b0;
   logic                 meas_valid = 1'b0;
   logic                 meas_ready;
@@ -16,6 +17,7 @@ module ekf_intake_tb;
   ekf_intake dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .hold       (hold),
     .meas_valid (meas_valid),
     .meas_ready (meas_ready),
@@ -88,6 +90,15 @@ module ekf_intake_tb;
     end
     hold_last = hold;
     reset_last = !rst_n;
+  end
+
+  // entry clock edges
+  int entry_edges [16];
+
+  for (genvar entry = 0; entry < 16; entry++) begin : g_edges
+    always @(posedge dut.g_entry[entry].entry_clk) begin
+      entry_edges[entry]++;
+    end
   end
 
   // stimulus
@@ -203,6 +214,20 @@ module ekf_intake_tb;
     valid_percent = 70;
     run(500);
     drain();
+
+    // the test enable opens every entry gate, checked with the intake empty
+    for (int entry = 0; entry < 16; entry++) begin
+      entry_edges[entry] = 0;
+    end
+    scan_en = 1'b1;
+    next_cycle();
+    scan_en = 1'b0;
+    next_cycle();
+    for (int entry = 0; entry < 16; entry++) begin
+      if (entry_edges[entry] != 1) begin
+        fail($sformatf("entry %0d clock rose %0d times for one cycle of scan_en", entry, entry_edges[entry]));
+      end
+    end
 
     if (sent != popped + dropped) begin
       fail($sformatf("%0d words sent, %0d popped and %0d dropped in reset", sent, popped, dropped));

@@ -5,6 +5,7 @@ module ekf_result_tb;
 
   logic                   clk = 1'b0;
   logic                   rst_n = 1'b0;
+  logic                   scan_en = 1'b0;
   logic                   load = 1'b0;
   logic [RESULT_BITS-1:0] result_word = '0;
   logic                   full;
@@ -15,6 +16,7 @@ module ekf_result_tb;
   ekf_result dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .load        (load),
     .result_word (result_word),
     .full        (full),
@@ -106,6 +108,12 @@ module ekf_result_tb;
     reset_last = !rst_n;
   end
 
+  int data_edges = 0;
+
+  always @(posedge dut.data_clk) begin
+    data_edges++;
+  end
+
   // stimulus
   // inputs change shortly after the edge, as they would from flops
   int load_percent = 0;
@@ -173,6 +181,16 @@ module ekf_result_tb;
     run(10);
     if (full || loaded != taken + dropped) begin
       fail($sformatf("%0d words loaded, %0d taken, %0d dropped in reset", loaded, taken, dropped));
+    end
+
+    // the test enable opens the data gate, checked with the register empty
+    data_edges = 0;
+    scan_en = 1'b1;
+    run(1);
+    scan_en = 1'b0;
+    run(1);
+    if (data_edges != 1) begin
+      fail($sformatf("result clock rose %0d times for one cycle of scan_en", data_edges));
     end
 
     $display("loaded %0d, taken %0d, offers %0d, dropped in reset %0d, errors %0d", loaded, taken, offers, dropped, errors);
