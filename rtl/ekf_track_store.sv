@@ -8,6 +8,8 @@ module ekf_track_store
   input  logic [7:0]             read_addr,
   input  logic                   write_en,
   input  logic [7:0]             write_addr,
+  // must keep the written record until a read in the next cycle has loaded
+  // the record register, because the bypass takes the record from here
   input  logic [RECORD_BITS-1:0] write_data,
   output logic [RECORD_BITS-1:0] record,
   output logic                   clearing
@@ -24,7 +26,6 @@ module ekf_track_store
   logic                   read_done;
   logic                   last_write_valid;
   logic [7:0]             last_write_addr;
-  logic [RECORD_BITS-1:0] last_write_data;
   logic                   bypass_select;
   logic                   bypass_clk;
   logic                   record_clk;
@@ -89,7 +90,6 @@ module ekf_track_store
 
   always_ff @(posedge bypass_clk) begin
     last_write_addr <= write_addr;
-    last_write_data <= write_data;
   end
 
   // record register
@@ -103,7 +103,7 @@ module ekf_track_store
   );
 
   always_ff @(posedge record_clk) begin
-    record <= bypass_select ? last_write_data : macro_rdata;
+    record <= bypass_select ? write_data : macro_rdata;
   end
 
 endmodule

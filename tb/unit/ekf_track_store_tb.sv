@@ -126,6 +126,13 @@ module ekf_track_store_tb;
     end
   end
 
+  // write_data holding rule
+  // When a read follows a write at once, the bypass loads the record
+  // register from write_data two edges after the write.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(write_en && !clearing, 2) && $past(read_en) |-> write_data === $past(write_data, 2))
+  else fail("write_data changed before a bypassed read had loaded the record");
+
   // bank map
   logic [7:0] map_addr;
   event       map_check;
@@ -141,6 +148,9 @@ module ekf_track_store_tb;
   // stimulus
   // inputs change shortly after the edge, so that no simulator can order
   // them against the flops or the gated macro clock
+  bit last_was_write = 1'b0;
+  bit write_data_held = 1'b0;
+
   task automatic next_cycle();
     @(posedge clk);
     #0.1;
@@ -150,23 +160,34 @@ module ekf_track_store_tb;
     read_en = 1'b0;
     write_en = 1'b0;
     next_cycle();
+    last_was_write = 1'b0;
+    write_data_held = 1'b0;
   endtask
 
+  // a write right after a read that follows a write waits one cycle, as
+  // the sequencer keeps write_data far longer
   task automatic write(input logic [7:0] addr, input logic [RECORD_BITS-1:0] data);
+    if (write_data_held) begin
+      idle();
+    end
     read_en = 1'b0;
     write_en = 1'b1;
     write_addr = addr;
     write_data = data;
     next_cycle();
+    last_was_write = 1'b1;
+    write_data_held = 1'b0;
   endtask
 
+  // write_addr changes, so that the bypass must use the registered address
   task automatic read(input logic [7:0] addr);
     read_en = 1'b1;
     write_en = 1'b0;
     read_addr = addr;
     write_addr = $urandom;
-    write_data = random_record();
     next_cycle();
+    write_data_held = last_was_write;
+    last_was_write = 1'b0;
   endtask
 
   task automatic noisy_cycle();
@@ -178,6 +199,8 @@ module ekf_track_store_tb;
     write_addr = $urandom;
     write_data = random_record();
     next_cycle();
+    last_was_write = 1'b0;
+    write_data_held = 1'b0;
   endtask
 
   // reads and writes offered during the clear must be ignored
