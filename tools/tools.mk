@@ -8,7 +8,7 @@ SIM_THREADS := 2
 EQ_THREADS := 4
 
 # synthesis
-# arguments: top, SDC, sources, black boxes, parameters
+# arguments: top, SDC, sources, black boxes, parameters, units kept apart (1) or flat (0)
 # A failed or unmatched SDC line (SDC-002) and registers that no clock reaches (SDC-003) are only warnings
 # to the tool, so the log is searched for them and the run fails.
 define synthesize
