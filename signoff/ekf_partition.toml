@@ -31,3 +31,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in the scan flops and stitches the four chains, and functional mode holds scan_en low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the interface specification gives every partition a test_mode pin, but the partition has no test logic beyond scan, which scan_en alone controls"
