@@ -43,3 +43,53 @@ $(PARTITION_PLACED_DEF) $(PARTITION_PLACED_NETLIST): $(PARTITION_DIR)/3_place.od
 # placed timing in each mode
 $(PARTITION_DIR)/3_place.%.log: flow/lib/placed_timing.tcl $(PARTITION_DIR)/3_place.odb constraints/ekf_partition.%.sdc
 	$(call layout_stage,PARTITION,$<,3_place.$*,MODE=$* DESIGN=ekf_partition)
+
+# abstract and timing views of the placed partition
+# The views are written from the functional constraints without the driving cells, since a driver
+# on the clock port would be counted into every arc of the model.
+$(PARTITION_DIR)/views.sdc: constraints/ekf_partition.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PARTITION_DIR)/ekf_partition_SS.lib $(PARTITION_DIR)/ekf_partition.lef &: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/3_place.odb $(PARTITION_DIR)/views.sdc
+	$(call layout_stage,PARTITION,$<,abstract_SS,CORNER=SS)
+
+$(PARTITION_DIR)/ekf_partition_FF.lib: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/3_place.odb $(PARTITION_DIR)/views.sdc
+	$(call layout_stage,PARTITION,$<,abstract_FF,CORNER=FF)
+
+partition-abstract: $(PARTITION_DIR)/ekf_partition.lef $(PARTITION_DIR)/ekf_partition_SS.lib $(PARTITION_DIR)/ekf_partition_FF.lib \
+	$(PARTITION_DIR)/3_place.func.log $(PARTITION_DIR)/3_place.shift.log
+
+# top, with the partitions as blocks
+TOP_BLOCK_VIEWS := $(PARTITION_DIR)/ekf_partition.lef $(PARTITION_DIR)/ekf_partition_SS.lib
+
+$(TOP_DIR)/1_floorplan.odb: flow/ekf_top/floorplan.tcl $(TOP_NETLIST) constraints/ekf_top.func.sdc $(TOP_BLOCK_VIEWS) $(LAYOUT_COMMON)
+	$(call layout_stage,TOP,$<,1_floorplan,BLOCK_DIR=$(PARTITION_DIR))
+
+$(TOP_DIR)/2_pdn.odb: flow/ekf_top/pdn.tcl $(TOP_DIR)/1_floorplan.odb
+	$(call layout_stage,TOP,$<,2_pdn,BLOCK_DIR=$(PARTITION_DIR))
+
+$(TOP_DIR)/3_place.odb: flow/ekf_top/place.tcl $(TOP_DIR)/2_pdn.odb constraints/ekf_top.func.sdc
+	$(call layout_stage,TOP,$<,3_place,BLOCK_DIR=$(PARTITION_DIR))
+
+$(TOP_PLACED_DEF): $(TOP_DIR)/3_place.odb
+
+$(TOP_DIR)/3_place.%.log: flow/lib/placed_timing.tcl $(TOP_DIR)/3_place.odb constraints/ekf_top.%.sdc
+	$(call layout_stage,TOP,$<,3_place.$*,BLOCK_DIR=$(PARTITION_DIR) MODE=$* DESIGN=ekf_top)
+
+top-placed: $(TOP_DIR)/3_place.func.log $(TOP_DIR)/3_place.shift.log
+
+# pictures of the placed layouts
+PICTURE_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(KIT_DIR)/lef/fakeram_256x64.lef
+
+runs/ekf_partition_placed.png: flow/picture.tcl $(PARTITION_PLACED_DEF)
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PARTITION_PLACED_DEF) PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit $< > $(PARTITION_DIR)/picture.log 2>&1
+
+runs/ekf_top_placed.png: flow/picture.tcl $(TOP_PLACED_DEF) $(PARTITION_DIR)/ekf_partition.lef
+	PICTURE_LEFS="$(PICTURE_LEFS) $(PARTITION_DIR)/ekf_partition.lef" PICTURE_DEF=$(TOP_PLACED_DEF) PICTURE_OUT=$@ \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit $< > $(TOP_DIR)/picture.log 2>&1
+
+layout-pictures: runs/ekf_partition_placed.png runs/ekf_top_placed.png

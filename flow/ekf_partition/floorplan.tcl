@@ -6,9 +6,8 @@ foreach lef [concat $kit_lefs $kit/lef/fakeram_256x64.lef] {
 }
 read_verilog $::env(NETLIST)
 link_design ekf_partition
-read_sdc constraints/ekf_partition.func.sdc
-
 swap_scan_flops scan_en
+read_sdc constraints/ekf_partition.func.sdc
 
 # core size
 set block [ord::get_db_block]
@@ -68,6 +67,7 @@ if {[llength $banks] != 14} {
     error "[llength $banks] store macros, 14 expected"
 }
 
+set halo [expr {round(2.0 * $dbu)}]
 set block_width [expr {7 * $macro_width + 4 * $channel}]
 set west [expr {$margin + round(($core_width - $block_width) / 2.0 / $site_width) * $site_width}]
 set north [expr {$margin + $core_height}]
@@ -78,6 +78,7 @@ foreach entry [lsort -integer -index 0 $banks] {
     set y [expr {floor(($north - (2 - $bank % 2) * $macro_height) / $pin_pitch) * $pin_pitch}]
     set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    odb::dbBox_create [$block findInst $name] $halo $halo $halo $halo
 }
 
 # taps

@@ -15,6 +15,11 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $kit/lib/NLDM/fakeram_256x64.lib
 
+# timing view of the hardened partition, at the top
+if {[info exists ::env(BLOCK_DIR)]} {
+    read_liberty $::env(BLOCK_DIR)/ekf_partition_$corner.lib
+}
+
 set kit_lefs [list \
     $kit/lef/asap7_tech_1x_201209.lef \
     $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef \

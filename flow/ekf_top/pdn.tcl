@@ -1,0 +1,33 @@
+source flow/lib/setup.tcl
+read_db $::env(LAYOUT_DIR)/1_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The mesh is M8 and M9 over the whole die. The spine's rails reach it through M5 straps, and the
+# partitions' M6 straps through via stacks under every M9 strap that crosses them. Cuts from M5 up are
+# spread to 0.114 um, because the default via arrays break the cut spacing of V6 to V8.
+define_pdn_grid -name top -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name partitions -macro -cells ekf_partition -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
+
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+write_db $::env(LAYOUT_DIR)/2_pdn.odb
+write_def $::env(LAYOUT_DIR)/2_pdn.def

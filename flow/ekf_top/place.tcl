@@ -1,0 +1,18 @@
+source flow/lib/setup.tcl
+read_db $::env(LAYOUT_DIR)/2_pdn.odb
+read_sdc constraints/ekf_top.func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7
+
+global_placement -timing_driven -density 0.6
+write_db $::env(LAYOUT_DIR)/3_1_global.odb
+
+# scan_en is held by case analysis in both modes, so its net is named for buffering
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+
+write_db $::env(LAYOUT_DIR)/3_place.odb
+write_def $::env(LAYOUT_DIR)/3_place.def
+write_verilog $::env(LAYOUT_DIR)/3_place.v
