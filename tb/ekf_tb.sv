@@ -16,6 +16,7 @@ module ekf_tb;
   localparam int POLL_LIMIT = 20000;
   localparam int INTERVAL_LEAD = 2 * SLOT_CYCLES;
   localparam int ERROR_LIMIT = 40;
+  localparam int MAX_FRAMES = 16;
 
   localparam logic [7:0] OP_MEASURE = 8'h01;
   localparam logic [7:0] OP_COMMIT = 8'h02;
@@ -96,6 +97,7 @@ module ekf_tb;
 
   // run settings
   string test_name = "";
+  string case_root = "tests/cases";
   int unsigned seed = 1;
   real core_period_ns = 1.25;
   real fabric_period_ns = 2.5;
@@ -128,6 +130,9 @@ module ekf_tb;
   longint first_accept_cycle = -1;
   longint last_result_cycle = -1;
   longint first_result_cycle = -1;
+  int frame_of_measurement [PARTITIONS][$];
+  longint frame_first_accept [MAX_FRAMES];
+  longint frame_last_result [MAX_FRAMES];
   int cause_expected [8];
   int cause_received [8];
 
@@ -318,7 +323,11 @@ module ekf_tb;
     if (word[LINK_SOF_BIT]) begin
       frame_starts_sent++;
       dropped_commit_shown |= dropped_commit_watch;
+      if (frame_starts_sent <= MAX_FRAMES) begin
+        frame_first_accept[frame_starts_sent - 1] = core_cycle + 1;
+      end
     end
+    frame_of_measurement[partition].push_back(frame_starts_sent - 1);
     last_progress_cycle = core_cycle;
   endtask
 
@@ -345,6 +354,7 @@ module ekf_tb;
 
   task automatic check_result(input logic [255:0] word);
     int partition;
+    int frame;
     logic [255:0] expected;
     longint now;
     now = core_cycle + 1;
@@ -369,7 +379,7 @@ module ekf_tb;
     end else begin
       expected = expected_queue[partition].pop_front();
       if (word !== expected) begin
-        fail($sformatf("result %0d of partition %0d differs in %s", received_count[partition] - 1, partition, describe_difference(word, expected)));
+        fail($sformatf("result %0d of partition %0d differs in%s", received_count[partition] - 1, partition, describe_difference(word, expected)));
         $display("  got      %h", word);
         $display("  expected %h", expected);
       end
@@ -380,6 +390,12 @@ module ekf_tb;
     end
     if (accept_cycles[partition].size() > 0) begin
       void'(accept_cycles[partition].pop_front());
+    end
+    if (frame_of_measurement[partition].size() > 0) begin
+      frame = frame_of_measurement[partition].pop_front();
+      if (frame >= 0 && frame < MAX_FRAMES) begin
+        frame_last_result[frame] = now;
+      end
     end
     next_was_waiting[partition] = accept_cycles[partition].size() > 0 && accept_cycles[partition][0] + INTERVAL_LEAD <= now;
     previous_result_cycle[partition] = now;
@@ -418,6 +434,7 @@ module ekf_tb;
     for (int p = 0; p < PARTITIONS; p++) begin
       expected_queue[p].delete();
       accept_cycles[p].delete();
+      frame_of_measurement[p].delete();
       sent_count[p] = 0;
       received_count[p] = 0;
       previous_result_cycle[p] = -1;
@@ -430,7 +447,7 @@ module ekf_tb;
     string folder;
     int file;
     int partition;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, "/", name, "/"};
     case_name = name;
     foreach (stim_lines[i]) stim_lines[i] = '1;
     foreach (param_lines[i]) param_lines[i] = '1;
@@ -856,12 +873,22 @@ module ekf_tb;
     check_all_answered(1'b1);
   endtask
 
+  // A frame runs from its start-of-frame measurement to its last result. The figure is the first frame,
+  // which starts from empty intakes, because later frames also wait for the tail of the one before.
   task automatic test_random256();
     longint frame_cycles;
     test_case("random256");
-    frame_cycles = last_result_cycle - first_accept_cycle;
-    $display("frame of %0d measurements: %0d cycles, %.2f us at %.3f ns", total_sent, frame_cycles, cycles_to_us(frame_cycles), core_period_ns);
-    $display("FIGURE random_frame_cycles %0d", frame_cycles);
+    for (int frame = 0; frame < frame_starts_sent && frame < MAX_FRAMES; frame++) begin
+      frame_cycles = frame_last_result[frame] - frame_first_accept[frame];
+      $display("frame %0d: %0d cycles, %.2f us at %.3f ns", frame, frame_cycles, cycles_to_us(frame_cycles), core_period_ns);
+    end
+    $display("all %0d measurements: %0d cycles, %.2f us", total_sent, last_result_cycle - first_accept_cycle,
+             cycles_to_us(last_result_cycle - first_accept_cycle));
+    if (frame_starts_sent == 0) begin
+      fail("case random256 has no start of frame");
+    end else begin
+      $display("FIGURE random_frame_cycles %0d", frame_last_result[0] - frame_first_accept[0]);
+    end
   endtask
 
   task automatic test_faults();
@@ -933,7 +960,7 @@ module ekf_tb;
   function automatic logic [127:0] first_measurement_of(input string name);
     logic [136:0] lines [STIM_DEPTH];
     foreach (lines[i]) lines[i] = '1;
-    $readmemh({"tests/cases/", name, "/stim.hex"}, lines);
+    $readmemh({case_root, "/", name, "/stim.hex"}, lines);
     for (int i = 0; i < STIM_DEPTH && !lines[i][136]; i++) begin
       if (lines[i][135:128] == OP_MEASURE) begin
         return lines[i][127:0];
@@ -1221,6 +1248,7 @@ module ekf_tb;
       test_name = "frame64";
     end
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
     gap_random_state = seed * 32'h9e37_79b9 + 1;
