@@ -40,8 +40,8 @@ module ekf_tb;
   // design under test
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
   logic meas_valid = 1'b0;
   logic meas_ready;
   logic [127:0] meas_data = '0;
@@ -278,8 +278,8 @@ module ekf_tb;
   always @(negedge fabric_clk) begin
     if (!fabric_rst_n && fabric_cycle - fabric_reset_start >= RESET_SETTLE) begin
       fabric_judged = 1'b1;
-      if (ahb_readyout !== 1'b0) begin
-        fail("ahb_readyout is not low during fabric reset");
+      if (ahb_readyout !== 1'b0 || ahb_resp !== 1'b0) begin
+        fail("ahb_readyout or ahb_resp is not low during fabric reset");
       end
     end
     if (fabric_judged && $isunknown(ahb_readyout)) begin
@@ -816,7 +816,11 @@ module ekf_tb;
     fabric_rst_n = 1'b1;
   endtask
 
+  // The pins fall after time zero, so that the asynchronous clear of the reset synchronizers sees an edge.
   task automatic initial_reset();
+    #(core_period_ns * 0.1);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
     core_reset_start = 0;
     fabric_reset_start = 0;
     repeat (RESET_HOLD) @(posedge core_clk);
