@@ -173,7 +173,8 @@ module ekf_tb;
   bit hook_commits = 1'b0;
   int commit_ops_run = 0;
 
-  // result hold check
+  // monitors and result hold check
+  bit [7:0] monitor_reported = '0;
   bit result_offered = 1'b0;
   logic [255:0] result_held;
 
@@ -254,23 +255,31 @@ module ekf_tb;
     end
   end
 
-  // reset monitors
+  // port monitors
+  // A monitor reports its first failure only, so that one stuck port cannot hide the result checks.
+  task automatic monitor_fail(input int monitor, input string message);
+    if (!monitor_reported[monitor]) begin
+      monitor_reported[monitor] = 1'b1;
+      fail(message);
+    end
+  endtask
+
   always @(negedge core_clk) begin
     if (!core_rst_n && core_cycle - core_reset_start >= RESET_SETTLE) begin
       core_judged = 1'b1;
       if (meas_ready !== 1'b0) begin
-        fail("meas_ready is not low during core reset");
+        monitor_fail(0, "meas_ready is not low during core reset");
       end
       if (res_valid !== 1'b0) begin
-        fail("res_valid is not low during core reset");
+        monitor_fail(1, "res_valid is not low during core reset");
       end
     end
     if (core_judged) begin
       if ($isunknown(meas_ready) || $isunknown(res_valid)) begin
-        fail("meas_ready or res_valid is unknown after reset");
+        monitor_fail(2, "meas_ready or res_valid is unknown after reset");
       end
       if (!commit_since_core_reset && core_cycle - core_reset_start >= RESET_SETTLE && meas_ready === 1'b1) begin
-        fail("meas_ready rose before any parameter set was committed after core reset");
+        monitor_fail(3, "meas_ready rose before any parameter set was committed after core reset");
       end
     end
   end
@@ -279,11 +288,11 @@ module ekf_tb;
     if (!fabric_rst_n && fabric_cycle - fabric_reset_start >= RESET_SETTLE) begin
       fabric_judged = 1'b1;
       if (ahb_readyout !== 1'b0 || ahb_resp !== 1'b0) begin
-        fail("ahb_readyout or ahb_resp is not low during fabric reset");
+        monitor_fail(4, "ahb_readyout or ahb_resp is not low during fabric reset");
       end
     end
     if (fabric_judged && $isunknown(ahb_readyout)) begin
-      fail("ahb_readyout is unknown after reset");
+      monitor_fail(5, "ahb_readyout is unknown after reset");
     end
     if (!fabric_rst_n) begin
       readyout_rise_cycle = -1;
@@ -335,9 +344,9 @@ module ekf_tb;
   always @(negedge core_clk) begin
     if (result_offered && core_rst_n && core_cycle - core_reset_start > RESET_SETTLE) begin
       if (res_valid !== 1'b1) begin
-        fail("res_valid fell before its word was taken");
+        monitor_fail(6, "res_valid fell before its word was taken");
       end else if (res_data !== result_held) begin
-        fail("res_data changed before its word was taken");
+        monitor_fail(7, "res_data changed before its word was taken");
       end
     end
     res_ready = backpressure ? xorshift(ready_random_state)[0] : 1'b1;
@@ -975,34 +984,31 @@ module ekf_tb;
 
   // fabric reset in mid-traffic, with a commit pending that no frame start has reached
   task automatic test_fabric_reset();
-    int first_frame;
-    int second_frame;
+    int frame_starts [3];
+    int found;
     int count;
     load_case("workload");
 
-    // place the hook half way through the first whole frame
-    first_frame = -1;
-    second_frame = -1;
+    // reset half way through the first frame, and stop at the third frame start
+    found = 0;
     count = 0;
-    for (int i = 0; i < stim_count; i++) begin
+    for (int i = 0; i < stim_count && found < 3; i++) begin
       if (stim_lines[i][135:128] == OP_MEASURE) begin
         if (stim_lines[i][LINK_SOF_BIT]) begin
-          if (first_frame < 0) begin
-            first_frame = count;
-          end else if (second_frame < 0) begin
-            second_frame = count;
-          end
+          frame_starts[found] = count;
+          found++;
         end
         count++;
       end
     end
-    if (second_frame < 0) begin
+    if (found < 2) begin
       fail("case workload has fewer than two frame starts");
       end_run();
     end
-    hook_measurement = (first_frame + second_frame) / 2;
+    hook_measurement = (frame_starts[0] + frame_starts[1]) / 2;
+    stop_before_measurement = found == 3 ? frame_starts[2] : -1;
     run_stim();
-    check_all_answered(1'b1);
+    check_all_answered(found < 3);
     if (!dropped_commit_shown) begin
       fail("no frame start came between the dropped commit and the next commit, so the results cannot show that it was dropped");
     end
@@ -1223,6 +1229,8 @@ module ekf_tb;
       fail("no commit showed copy-busy with the partitions draining, so no write was tried while busy");
     end
     read_back_register_map();
+    $display("writes refused while pending after %0d commits, while busy %s", refused_pending_count,
+             refused_busy_done ? "once" : "never");
   endtask
 
   task automatic read_back_register_map();
