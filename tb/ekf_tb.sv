@@ -256,7 +256,7 @@ module ekf_tb;
   end
 
   // port monitors
-  // A monitor reports its first failure only, so that one stuck port cannot hide the result checks.
+  // a monitor reports its first failure only, so that one stuck port cannot hide the result checks
   task automatic monitor_fail(input int monitor, input string message);
     if (!monitor_reported[monitor]) begin
       monitor_reported[monitor] = 1'b1;
@@ -452,9 +452,18 @@ module ekf_tb;
   endtask
 
   // case files
+  task automatic require_file(input string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail({"cannot open ", path});
+      end_run();
+    end
+    $fclose(file);
+  endtask
+
   task automatic load_case(input string name);
     string folder;
-    int file;
     int partition;
     folder = {case_root, "/", name, "/"};
     case_name = name;
@@ -463,24 +472,9 @@ module ekf_tb;
     foreach (expect_lines[i]) expect_lines[i] = '1;
 
     // a missing file would stop the simulator without a verdict
-    file = $fopen({folder, "stim.hex"}, "r");
-    if (file == 0) begin
-      fail({"cannot open ", folder, "stim.hex"});
-      end_run();
-    end
-    $fclose(file);
-    file = $fopen({folder, "params.hex"}, "r");
-    if (file == 0) begin
-      fail({"cannot open ", folder, "params.hex"});
-      end_run();
-    end
-    $fclose(file);
-    file = $fopen({folder, "expect.hex"}, "r");
-    if (file == 0) begin
-      fail({"cannot open ", folder, "expect.hex"});
-      end_run();
-    end
-    $fclose(file);
+    require_file({folder, "stim.hex"});
+    require_file({folder, "params.hex"});
+    require_file({folder, "expect.hex"});
 
     $readmemh({folder, "stim.hex"}, stim_lines);
     $readmemh({folder, "params.hex"}, param_lines);
@@ -533,7 +527,7 @@ module ekf_tb;
     return total;
   endfunction
 
-  // info.txt holds name and value pairs; the counts are compared where the names are known
+  // info.txt counts are compared where their names are known
   task automatic check_info(input string folder);
     int file;
     string key;
@@ -561,7 +555,6 @@ module ekf_tb;
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [2:0] size, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
     int waited;
-    bit error_first_cycle;
 
     // address phase
     @(negedge fabric_clk);
@@ -588,7 +581,7 @@ module ekf_tb;
     ahb_data_phase(address, rdata, error);
   endtask
 
-  // An ERROR response takes two cycles, readyout low then high, with resp high in both.
+  // an ERROR response takes two cycles, readyout low then high, with resp high in both
   task automatic ahb_data_phase(input logic [11:0] address, output logic [31:0] rdata, output logic error);
     int waited;
     bit error_first_cycle;
@@ -825,7 +818,7 @@ module ekf_tb;
     fabric_rst_n = 1'b1;
   endtask
 
-  // The pins fall after time zero, so that the asynchronous clear of the reset synchronizers sees an edge.
+  // the pins fall after time zero, so that the asynchronous clear of the reset synchronizers sees an edge
   task automatic initial_reset();
     #(core_period_ns * 0.1);
     core_rst_n = 1'b0;
@@ -886,8 +879,8 @@ module ekf_tb;
     check_all_answered(1'b1);
   endtask
 
-  // A frame runs from its start-of-frame measurement to its last result. The figure is the first frame,
-  // which starts from empty intakes, because later frames also wait for the tail of the one before.
+  // a frame runs from its start-of-frame measurement to its last result. The figure is the first frame,
+  // which starts from empty intakes, because later frames also wait for the tail of the one before
   task automatic test_random256();
     longint frame_cycles;
     test_case("random256");
@@ -1045,7 +1038,7 @@ module ekf_tb;
     sent_before = total_sent;
     fork
       begin
-        // A frame start that meets the reset may still take the commit, which would make the run prove nothing.
+        // a frame start that meets the reset may still take the commit, and the run would then prove nothing
         repeat (32) @(negedge core_clk);
         if (frame_starts_sent != frame_starts_before) begin
           fail("a frame start was taken within 32 cycles of the fabric reset");
@@ -1276,7 +1269,7 @@ module ekf_tb;
     end
     $display("test %s, seed %0d, core clock %.3f ns", test_name, seed, core_period_ns);
 
-    // The fabric clock runs 0.3% slow so that its phase against core_clk sweeps through every offset.
+    // the fabric clock runs 0.3% slow so that its phase against core_clk sweeps through every offset
     fabric_period_ns = fabric_period_ns * 1.003;
     fork
       forever #(core_period_ns / 2.0) core_clk = ~core_clk;
