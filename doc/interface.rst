@@ -609,7 +609,9 @@ During a fabric reset ``ahb_readyout`` is low. The bus can still accept an
 address phase for the slave when its HREADY comes from another slave. At
 most one transfer can be outstanding in this way. The slave records it, and
 answers it with a two-cycle ERROR response as soon as the reset ends. The
-record is cleared only when a reset begins. After the reset, STATUS bit 0
+record is cleared only when a reset begins. At power-up the record starts
+undefined, so the first reset can end with one ERROR response that belongs
+to no transfer. A master with no data phase open ignores it. After the reset, STATUS bit 0
 reads zero, the pending commit (if no marker was sent for it) is dropped,
 and shadow and COMMIT writes are refused (STATUS bit 5) for at least two
 and at most eight fabric cycles after ``ahb_readyout`` rises. A write

@@ -115,45 +115,65 @@ result register is free.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 62 18
+   :widths: 20 50 15 15
 
    * - unit
      - function
      - estimated instances
+     - synthesized cells
    * - ``ekf_intake``
      - 16-entry measurement FIFO with its pin registers, frame marker
      - 2,300
+     - 2,964
    * - ``ekf_track_store``
      - fourteen SRAM wrappers, record register, just-written-track bypass,
        clear after reset
      - 2,500
+     - 3,701
    * - ``ekf_regfile``
      - 80 words of 32 bits, three read ports and one write port per
        pipeline, one clock gate per word
      - 10,000
+     - 9,225
    * - ``ekf_fma``
      - FP32 fused multiply-add, operand registers and four execute stages,
        ``FMA_COUNT`` copies
      - 7,000
+     - 4,483
    * - ``ekf_recip``
      - FP32 reciprocal, iterative, fixed latency
      - 1,500
+     - 661
    * - ``ekf_sequencer``
      - program counter, microcode table, slot control, fault decision,
        write-back record, frame marker handling
      - 2,500
+     - 5,379
    * - ``ekf_params``
      - 28 parameter words written by the parameter bus, release pulse
      - 1,100
+     - 1,909
    * - ``ekf_result``
      - result register on the pins
      - not estimated
+     - 520
+   * - partition level
+     - the FMA's leading-one encoder and the cells outside the units
+     -
+     - 297
    * - total
      -
      - 27,400
+     - 29,139
 
 The estimates exceed the planned 24,000 instances because of the deeper
-intake and the larger register file, and the first synthesis decides.
+intake and the larger register file, and the first synthesis decides. The
+synthesized counts come from a run at the slow corner with every unit kept
+apart and every register kept one to one with the RTL (commit fc1a5a1, the
+reciprocal from commit 4417f67). The sequencer's count includes its
+microcode table. Every ASAP7 flop has only an inverted output, so about one
+cell in four is the inverter that restores a register's polarity. The flat
+netlist that the layout takes holds 27,206 cells.
 ``FMA_COUNT`` (1 or 2) is the sizing parameter of the partition. It is set
 after the first synthesis to the value whose instance count lies nearest
 24,000, and that value becomes the parameter's default, because the top
@@ -312,7 +332,9 @@ record register in the cycle after the read through at most four gates of
 bypass. The bypass select is a flop, loaded one cycle ahead from a
 registered address compare, so only a 2:1 selection follows the macro. When
 the write-back and the next read address the same record, the select takes
-the written data.
+the written data. That data is the sequencer's write-back register, which
+holds the record from the write-back until the next slot starts assembling
+its own (cycle 410 of 512), so the store keeps no copy of it.
 
 The macros' clock passes one clock gate, enabled by the access (test enable
 on ``scan_en``). The macro's kit model shows unknown read data when its
