@@ -54,8 +54,8 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
        or a copy runs, and during the lockout after a fabric reset. After a
        core reset nothing is accepted until a commit has been copied.
      - bench runs copy_reset, core_reset and fabric_reset, each with an
-       access in the first cycle after the reset (runs not in the tree
-       yet)
+       access in the first cycle after the reset (all pass at commit
+       f54be0c)
    * - 4
      - A NaN parameter makes every update fault and keep its predicted
        state, which is NaN, so no track recovers once the host corrects
@@ -68,8 +68,8 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
        write back the predicted values.
      - bench run faults: NaN parameter then a corrected commit, zero and
        negative disparity at initialization, a determinant of S that is
-       not positive, a predicted depth that is not positive (case
-       generated with all six causes, run not in the tree yet)
+       not positive, a predicted depth that is not positive (passes at
+       commit f54be0c, with causes 1 to 6 seen 3, 2, 16, 1, 4 and 2 times)
    * - 5
      - A 64-word register file cannot hold the fault fallback. The
        predicted state and covariance (27 words), with the inverse of S,
@@ -88,7 +88,8 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
        uncertainty of ``core_clk`` instead of its own 75 ps.
      - medium
      - The limits name ``core_clk`` and ``fabric_clk`` in each mode.
-     - the sign-off sdc check in shift mode (configured, not run yet)
+     - the sign-off sdc check in both modes, which the early runs of both
+       levels pass (CI at commit a01fa5c). The whole run has not been made.
    * - 7
      - The locked cell ceilings (48,000 for a partition, 24,000 for the
        top) are twice the planned counts, so a partition well over its
@@ -98,8 +99,9 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
        synthesis settings alone move a count by half. The design is held
        to 24,000 and 12,000 instances at the first synthesis, where
        ``FMA_COUNT`` is chosen, and the counts are tracked in ``runs/``.
-     - the first-synthesis count per unit in ``runs/`` (not in the tree
-       yet)
+     - the first-synthesis count per unit in ``runs/first_synthesis.rst``
+       (36,488 cells at commit 4417f67, 29,139 after the clock gates and
+       the bypass change of commit fc1a5a1, against 24,000 planned)
    * - 8
      - A goal on macro area cannot tell the new banking from the withdrawn
        one. Fourteen 16.72 x 42 um macros and seven 16.72 x 84 um macros
@@ -108,8 +110,8 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - The goal is removed. A script of the project checks that no
        netlist, DEF or GDS of either level contains ``fakeram_256x128``.
      - ``scripts/check_withdrawn_macro.py``, seen to fail on a netlist that
-       contains the withdrawn macro. It passes on the synthesis netlists
-       built so far, and layouts are not built yet.
+       contains the withdrawn macro. It passes on the synthesized and placed
+       netlists and DEFs of both levels. No GDS is built yet.
    * - 9
      - IR counted each SRAM at 3.8 mW instead of 1.5 mW. The view charges
        1.345 pJ on every clock edge (2.15 mW at 800 MHz) and 0.13 mW of
@@ -137,8 +139,7 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - The write-back and the next record read are in consecutive cycles,
        the read second, and the schedule fixes both.
      - bench run same_track, with back-to-back updates of one track in one
-       partition and no other traffic (case generated, run not in the
-       tree yet)
+       partition and no other traffic (passes at commit f54be0c)
    * - 12
      - A fabric reset between the frame marker and the parameter copy
        clears the pending commit. The core then never copies, and all
@@ -147,7 +148,7 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - Copy busy is set in the core before the first marker and held until
        the release, so the commit counts as started and completes.
      - bench run copy_reset, with a fabric reset between the marker and
-       the copy (not in the tree yet)
+       the copy and one during the copy (passes at commit f54be0c)
    * - 13
      - The asynchronous assertion of a reset synchronizer reaches the D
        inputs of synchronous-reset flops at an arbitrary time. Port flops
@@ -158,16 +159,17 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - Two plain flops follow the asynchronously cleared pair in each
        reset synchronizer, so the internal reset is asserted on a clock
        edge as well as released on one.
-     - the sign-off crossing check of the top (configured, not run yet),
-       and bench runs core_reset and fabric_reset with the reset asserted
-       in mid-traffic (not in the tree yet)
+     - the sign-off crossing check of the top (configured, not run yet,
+       since it needs the final netlist), and bench runs core_reset and
+       fabric_reset with the reset asserted in mid-traffic (pass at commit
+       f54be0c)
    * - 14
      - An AHB write whose address phase the bus accepted while the slave
        was in reset was answered OKAY and lost.
      - medium
      - ``ahb_readyout`` is held low in reset. The accepted address phase is
        recorded and answered with ERROR after the reset.
-     - bench run ahb_reset (not in the tree yet)
+     - bench run ahb_reset (passes at commit f54be0c)
 
 Simulation cannot show metastability, so the runs named in row 13 cover
 only the port states around a reset, and the structure itself rests on the
