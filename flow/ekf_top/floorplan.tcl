@@ -1,4 +1,5 @@
 source flow/lib/setup.tcl
+set_thread_count 4
 source flow/lib/scan.tcl
 
 foreach lef [concat $kit_lefs $kit/lef/fakeram_256x64.lef $::env(BLOCK_DIR)/ekf_partition.lef] {

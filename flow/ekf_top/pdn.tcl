@@ -1,4 +1,5 @@
 source flow/lib/setup.tcl
+set_thread_count 4
 read_db $::env(LAYOUT_DIR)/1_floorplan.odb
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -1,4 +1,6 @@
 source flow/lib/setup.tcl
+set_thread_count 4
+source flow/ekf_top/scan_chains.tcl
 read_db $::env(LAYOUT_DIR)/2_pdn.odb
 read_sdc constraints/ekf_top.func.sdc
 source $platform/setRC.tcl
@@ -6,6 +8,10 @@ set_routing_layers -signal M2-M7
 
 global_placement -timing_driven -density 0.6
 write_db $::env(LAYOUT_DIR)/3_1_global.odb
+
+# top scan chains, by location
+stitch_chain 4 core_clk $::env(LAYOUT_DIR)/scan_chain4.txt
+stitch_chain 5 fabric_clk $::env(LAYOUT_DIR)/scan_chain5.txt
 
 # scan_en is held by case analysis in both modes, so its net is named for buffering
 estimate_parasitics -placement
