@@ -7,17 +7,27 @@ if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
 }
 
-# cell libraries of one corner, the store macro last
-foreach vt {RVT LVT SLVT} {
-    foreach {group issue} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-        read_liberty $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$issue
-    }
+# cell libraries of each corner, the store macro last
+# Stages that repair timing load both corners (CORNERS="SS FF"), so that hold is repaired where it is
+# worst. The macro has a typical view only and stands in both.
+set corners [list $corner]
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+    define_corners {*}$corners
 }
-read_liberty $kit/lib/NLDM/fakeram_256x64.lib
+foreach corner_name $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        foreach {group issue} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+            read_liberty {*}$corner_option $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_$issue
+        }
+    }
+    read_liberty {*}$corner_option $kit/lib/NLDM/fakeram_256x64.lib
 
-# timing view of the hardened partition, at the top
-if {[info exists ::env(BLOCK_DIR)]} {
-    read_liberty $::env(BLOCK_DIR)/ekf_partition_$corner.lib
+    # timing view of the hardened partition, at the top
+    if {[info exists ::env(BLOCK_DIR)]} {
+        read_liberty {*}$corner_option $::env(BLOCK_DIR)/ekf_partition_$corner_name.lib
+    }
 }
 
 set kit_lefs [list \
