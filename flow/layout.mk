@@ -35,7 +35,13 @@ $(PARTITION_DIR)/1_floorplan.odb: flow/ekf_partition/floorplan.tcl $(PARTITION_N
 $(PARTITION_DIR)/2_pdn.odb: flow/ekf_partition/pdn.tcl $(PARTITION_DIR)/1_floorplan.odb
 	$(call layout_stage,PARTITION,$<,2_pdn)
 
-$(PARTITION_DIR)/3_place.odb: flow/ekf_partition/place.tcl $(PARTITION_DIR)/2_pdn.odb constraints/ekf_partition.func.sdc
+# The flow times the functional constraints with scan_en and test_mode free, so that the shift paths
+# through the scan inputs are repaired too. Sign-off holds them by case analysis in each mode.
+$(PARTITION_DIR)/flow.sdc: constraints/ekf_partition.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_case_analysis' $< > $@
+
+$(PARTITION_DIR)/3_place.odb: flow/ekf_partition/place.tcl $(PARTITION_DIR)/2_pdn.odb $(PARTITION_DIR)/flow.sdc flow/lib/checks.tcl
 	$(call layout_stage,PARTITION,$<,3_place)
 
 $(PARTITION_PLACED_DEF) $(PARTITION_PLACED_NETLIST): $(PARTITION_DIR)/3_place.odb
