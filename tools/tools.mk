@@ -91,3 +91,16 @@ eq-partition: $(EQ_PARTITION_NETLIST) $(PARTITION_NETLIST) tools/eq_partition.ya
 .PHONY: eq-partition-layout
 eq-partition-layout:
 	$(call eq_job,$(EQ_PARTITION_DIR)/layout,tools/eq_partition_layout.yaml)
+
+# the project's own checks
+# Layout scripts run in the layout tool. A check's simulation takes the file list in its folder, the
+# bench last, and its log is left beside it.
+CHECK_TCL = $(PNR) -exit
+NETLIST_SIM_FLAGS := -nospecify
+
+define check_sim
+	@$(SIM) sim -f $(1)/files.f --top $(2) --timescale 1ns/1ps --threads $(SIM_THREADS) $(3) > $(1)/sim.log 2>&1; \
+	status=$$?; \
+	grep -v -E '^\s|warning' $(1)/sim.log | tail -n 14; \
+	test $$status -eq 0 && grep -q -E '^[A-Z]+ PASS$$' $(1)/sim.log
+endef
