@@ -55,8 +55,21 @@ partition-placed: $(PARTITION_PLACED_DEF) $(PARTITION_PLACED_NETLIST)
 		|| { echo "the layout flow names no placed partition"; exit 1; }
 
 # the project's own checks on what has been built
-.PHONY: vt-share withdrawn-macro floorplan-check scan-check
-checks: vt-share withdrawn-macro floorplan-check scan-check
+CHECKS_DIR := $(BUILD)/checks
+SIGNOFF_DIR := $(BUILD)/signoff
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_LEF)/fakeram_256x64.lef
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+CHECK_TARGETS := vt-share withdrawn-macro floorplan-check scan-check flat-timing clock-insertion ir-split \
+	partition-utilization channel-check scan-shift reset-x
+.PHONY: $(CHECK_TARGETS)
+
+# every check runs, and the target fails if one did
+checks:
+	$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
 
 vt-share: $(PARTITION_NETLIST) $(TOP_NETLIST)
 	python3 scripts/vt_share.py --max-pct 32 $^ $(wildcard $(PARTITION_PLACED_DEF))
@@ -65,11 +78,137 @@ withdrawn-macro:
 	python3 scripts/check_withdrawn_macro.py $(BUILD)/synth $(BUILD)/ekf_partition $(BUILD)/ekf_top $(BUILD)/signoff
 
 floorplan-check:
-	python3 scripts/check_floorplan.py floorplan $(PARTITION_PLACED_DEF) --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
-		$(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram_256x64.lef
+	python3 scripts/check_floorplan.py floorplan $(PARTITION_PLACED_DEF) --lef $(CELL_LEFS)
 
 scan-check:
 	python3 scripts/check_floorplan.py scan $(PARTITION_PLACED_DEF)
+
+# Flat timing and the clock tree take the netlists and parasitics of the last sign-off run of both
+# levels. Until both exist they take the latest layout database of each level with wires estimated
+# from the placement, the same file for both corners.
+ROUTED_VIEWS := $(foreach level,ekf_partition ekf_top,$(addprefix $(SIGNOFF_DIR)/$(level)/,layout/final.v parasitics/SS.spef parasitics/FF.spef))
+CTS_FILES := $(foreach level,ekf_partition ekf_top,$(BUILD)/$(level)/4_cts.odb)
+LAYOUT_STEP ?= $(if $(filter-out $(wildcard $(CTS_FILES)),$(CTS_FILES)),3_place,4_cts)
+CHECK_STAGE ?= $(if $(filter-out $(wildcard $(ROUTED_VIEWS)),$(ROUTED_VIEWS)),$(if $(filter 4_cts,$(LAYOUT_STEP)),cts,placed),routed)
+
+ifeq ($(CHECK_STAGE),routed)
+flat_netlist = $(SIGNOFF_DIR)/$(1)/layout/final.v
+flat_spef = $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
+else
+flat_netlist = $(CHECKS_DIR)/layout/$(1).v
+flat_spef = $(CHECKS_DIR)/layout/$(1).spef
+endif
+
+# Layout files are inputs only, so that no check starts a layout step of its own.
+.PHONY: flat-parasitics
+flat-parasitics:
+ifneq ($(CHECK_STAGE),routed)
+	@mkdir -p $(CHECKS_DIR)/layout
+	@echo "netlists and estimated parasitics from $(LAYOUT_STEP).odb of both levels"
+	@for level in ekf_partition ekf_top; do \
+		CHECK_LIBS="$(SLOW_LIBS)" CHECK_ODB=$(BUILD)/$$level/$(LAYOUT_STEP).odb FLOW_HOME=$(FLOW_HOME) \
+		CHECK_SPEF=$(CHECKS_DIR)/layout/$$level.spef CHECK_NETLIST=$(CHECKS_DIR)/layout/$$level.v \
+		$(CHECK_TCL) scripts/estimate_spef.tcl > $(CHECKS_DIR)/layout/$$level.log 2>&1 \
+			|| { tail -n 20 $(CHECKS_DIR)/layout/$$level.log; exit 1; }; \
+	done
+endif
+
+# arguments: script, mode, corner, log
+define flat_session
+	@mkdir -p $(CHECKS_DIR)/flat
+	@CHECK_LIBS="$(if $(filter FF,$(3)),$(FAST_LIBS),$(SLOW_LIBS))" CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+	PARTITION_NETLIST=$(call flat_netlist,ekf_partition) TOP_NETLIST=$(call flat_netlist,ekf_top) \
+	PARTITION_SPEF=$(call flat_spef,ekf_partition,$(3)) TOP_SPEF=$(call flat_spef,ekf_top,$(3)) \
+	CHECK_OUT=$(CHECKS_DIR)/flat/$(2)_$(3) $(CHECK_TCL) $(1) > $(CHECKS_DIR)/flat/$(4).log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|Error|      u_part)' $(CHECKS_DIR)/flat/$(4).log || tail -n 5 $(CHECKS_DIR)/flat/$(4).log; \
+	test $$status -eq 0
+endef
+
+flat-timing: flat-parasitics
+	@echo "flat timing on the $(CHECK_STAGE) layouts$(if $(filter routed,$(CHECK_STAGE)),, with parasitics estimated from the placement)"
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in SS FF; do \
+			$(MAKE) --no-print-directory flat-timing-$$mode-$$corner CHECK_STAGE=$(CHECK_STAGE) LAYOUT_STEP=$(LAYOUT_STEP) \
+				|| failed=1; \
+		done; \
+	done; \
+	test $$failed -eq 0
+
+flat-timing-%:
+	$(call flat_session,scripts/flat_timing.tcl,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$*)
+
+# late arrivals at the slow corner with the functional constraints
+clock-insertion: flat-parasitics
+	@echo "clock insertion and skew on the $(CHECK_STAGE) layouts"
+	$(call flat_session,scripts/clock_insertion.tcl,func,SS,clock_insertion)
+
+# The drop of each level comes from its sign-off report. Until that exists, each level is estimated
+# here on its placed layout, the top fed at the bump points of its sign-off configuration and each
+# partition drawing the power that the partition's own estimate found.
+IR_DIR := $(CHECKS_DIR)/ir
+
+ir-split:
+	@mkdir -p $(IR_DIR)
+ifeq ($(wildcard $(SIGNOFF_DIR)/ekf_partition/report.json $(SIGNOFF_DIR)/ekf_top/report.json),)
+	CHECK_LIBS="$(TYPICAL_LIBS)" CHECK_ODB=$(PARTITION_DIR)/3_place.odb CHECK_SDC=constraints/ekf_partition.func.sdc MACRO_MW=1.5 \
+		FLOW_HOME=$(FLOW_HOME) $(CHECK_TCL) scripts/ir_estimate.tcl > $(IR_DIR)/ekf_partition.log 2>&1 \
+		|| { tail -n 20 $(IR_DIR)/ekf_partition.log; exit 1; }
+	python3 scripts/ir_split.py sources signoff/ekf_top.toml $(IR_DIR)/sources
+	CHECK_LIBS="$(TYPICAL_LIBS) $(PARTITION_DIR)/ekf_partition_SS.lib" CHECK_ODB=$(TOP_DIR)/3_place.odb \
+		CHECK_SDC=constraints/ekf_top.func.sdc MACRO_MW=1.5 VSRC_DIR=$(IR_DIR)/sources FLOW_HOME=$(FLOW_HOME) \
+		BLOCK_POWER_W=$$(awk '/^Total power/ {print $$4; exit}' $(IR_DIR)/ekf_partition.log) \
+		$(CHECK_TCL) scripts/ir_estimate.tcl > $(IR_DIR)/ekf_top.log 2>&1 || { tail -n 20 $(IR_DIR)/ekf_top.log; exit 1; }
+endif
+	python3 scripts/ir_split.py judge --signoff $(SIGNOFF_DIR) --estimates $(IR_DIR)
+
+# the last layout of each level
+PARTITION_LAST_DEF = $(firstword $(wildcard $(PARTITION_DIR)/final.def) $(PARTITION_PLACED_DEF))
+TOP_LAST_DEF = $(firstword $(wildcard $(TOP_DIR)/final.def) $(TOP_PLACED_DEF))
+
+partition-utilization:
+	python3 scripts/check_floorplan.py utilization $(PARTITION_LAST_DEF) --lef $(CELL_LEFS)
+
+channel-check:
+	python3 scripts/check_floorplan.py channels $(TOP_LAST_DEF) --lef $(PARTITION_DIR)/ekf_partition.lef
+
+# shift through every chain of both levels, on the layouts' netlists with the kit's cell models
+PARTITION_SCAN_ORDER := $(PARTITION_DIR)/scan_chains.txt
+TOP_SCAN_ORDER := $(TOP_DIR)/scan_chain4.txt $(TOP_DIR)/scan_chain5.txt
+SCAN_NETLISTS = $(call flat_netlist,ekf_partition) $(call flat_netlist,ekf_top)
+
+.PHONY: scan-shift-partition scan-shift-top reset-x-rtl reset-x-netlist
+scan-shift:
+	$(MAKE) --no-print-directory flat-parasitics scan-shift-partition scan-shift-top CHECK_STAGE=$(CHECK_STAGE) LAYOUT_STEP=$(LAYOUT_STEP)
+
+scan-shift-partition:
+	@mkdir -p $(CHECKS_DIR)/scan/ekf_partition
+	python3 scripts/scan_chains.py partition --partition-chains $(PARTITION_SCAN_ORDER) --out $(CHECKS_DIR)/scan/ekf_partition/plusargs
+	python3 scripts/netlist_files.py --cells $(CELL_MODELS) --out $(CHECKS_DIR)/scan/ekf_partition/files.f \
+		--netlists $(word 1,$(SCAN_NETLISTS)) --models tb/models/fakeram_256x64.sv --bench scripts/scan_shift_tb.sv
+	$(call check_sim,$(CHECKS_DIR)/scan/ekf_partition,scan_shift_tb,$(NETLIST_SIM_FLAGS) $$(cat $(CHECKS_DIR)/scan/ekf_partition/plusargs))
+
+scan-shift-top:
+	@mkdir -p $(CHECKS_DIR)/scan/ekf_top
+	python3 scripts/scan_chains.py top --partition-chains $(PARTITION_SCAN_ORDER) --top-chains $(TOP_SCAN_ORDER) \
+		--out $(CHECKS_DIR)/scan/ekf_top/plusargs
+	python3 scripts/netlist_files.py --cells $(CELL_MODELS) --out $(CHECKS_DIR)/scan/ekf_top/files.f \
+		--netlists $(SCAN_NETLISTS) --models tb/models/fakeram_256x64.sv --bench scripts/scan_shift_tb.sv
+	$(call check_sim,$(CHECKS_DIR)/scan/ekf_top,scan_shift_tb,$(NETLIST_SIM_FLAGS) -DTOP_LEVEL $$(cat $(CHECKS_DIR)/scan/ekf_top/plusargs))
+
+# four-state start of the top, RTL and synthesized netlist, each reset alone afterwards
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl:
+	@mkdir -p $(CHECKS_DIR)/reset_x/rtl
+	@printf '%s\n' $(TOP_RTL) tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv scripts/reset_x_tb.sv > $(CHECKS_DIR)/reset_x/rtl/files.f
+	$(call check_sim,$(CHECKS_DIR)/reset_x/rtl,reset_x_tb,)
+
+reset-x-netlist:
+	python3 scripts/netlist_files.py --cells $(CELL_MODELS) --out $(CHECKS_DIR)/reset_x/netlist/files.f \
+		--netlists $(PARTITION_NETLIST) $(TOP_NETLIST) --models tb/models/fakeram_256x64.sv --bench scripts/reset_x_tb.sv
+	$(call check_sim,$(CHECKS_DIR)/reset_x/netlist,reset_x_tb,$(NETLIST_SIM_FLAGS))
 
 print-%:
 	@echo $($*)
@@ -77,10 +216,11 @@ print-%:
 ci:
 	bash .ci/run
 
-# whole sign-off, one level at a time, the partition first
+# whole sign-off, one level at a time, the partition first, then the project's own checks on the
+# sign-off runs' layouts
 signoff: all
 	status=0; \
 	signoff run signoff/ekf_partition.toml || status=1; \
 	signoff run signoff/ekf_top.toml || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

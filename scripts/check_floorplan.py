@@ -19,6 +19,10 @@ TARGETS = {
     "pin_edge": "south",
     "signal_top_layer": {"ekf_partition": "M6", "ekf_top": "M7"},
     "scan_chains": 4,
+    "partition": "ekf_partition",
+    "partition_rows": 2,
+    "partitions_per_row": 4,
+    "channel_max_um": 12.0,
     "scan_enable": "scan_en",
 }
 
@@ -106,8 +110,7 @@ class Report:
         self.failed += not passed
 
 
-def check_floorplan(design, sizes, flow, report):
-    # utilization of standard cells, taps and macros over the core
+def check_utilization(design, sizes, report):
     site_height = {site: sizes[site][1] for site, *_ in design.rows}
     left = min(x for _, x, _, _, _ in design.rows)
     right = max(x + count * step for _, x, _, count, step in design.rows)
@@ -121,6 +124,12 @@ def check_floorplan(design, sizes, flow, report):
     report.item("utilization", not unknown and abs(utilization - TARGETS["utilization_pct"]) <= TARGETS["utilization_tolerance_pct"],
                 f"{utilization:.1f}% of a {right - left:.1f} x {top - bottom:.1f} um core (target {TARGETS['utilization_pct']:g}"
                 f" +- {TARGETS['utilization_tolerance_pct']:g}%)" + (f"; no size for {', '.join(unknown[:5])}" if unknown else ""))
+    return left, right
+
+
+def check_floorplan(design, sizes, flow, report):
+    # utilization of standard cells, taps and macros over the core
+    left, right = check_utilization(design, sizes, report)
 
     # macro rows and mirrored column pairs
     macros = {name: one for name, one in design.components.items() if one["master"] == TARGETS["macro"]}
@@ -176,6 +185,28 @@ def check_floorplan(design, sizes, flow, report):
         found = routing_top_layer(os.path.join(flow, level))
         report.item(f"routing_layers/{level}", found == top_layer,
                     f"the layout scripts route signals up to {found or 'no layer they set'} (target {top_layer})")
+
+
+def check_channels(design, sizes, report):
+    partitions = {name: one for name, one in design.components.items() if one["master"] == TARGETS["partition"]}
+    if TARGETS["partition"] not in sizes:
+        report.item("channels", False, f"no LEF size for {TARGETS['partition']}")
+        return
+    width = sizes[TARGETS["partition"]][0]
+    rows = defaultdict(list)
+    for name, one in partitions.items():
+        rows[round(one["at"][1], 3)].append((one["at"][0], name))
+    gaps = []
+    for row in rows.values():
+        row.sort()
+        gaps += [(right[0] - (left[0] + width), left[1], right[1]) for left, right in zip(row, row[1:])]
+    shape = sorted(len(row) for row in rows.values())
+    widest = max(gaps) if gaps else None
+    report.item("channels", shape == [TARGETS["partitions_per_row"]] * TARGETS["partition_rows"] and widest is not None
+                and widest[0] <= TARGETS["channel_max_um"] and min(gaps)[0] >= 0,
+                f"{len(partitions)} partitions in rows of {shape}"
+                + (f", channels {min(gaps)[0]:.2f} to {widest[0]:.2f} um, widest between {widest[1]} and {widest[2]}"
+                   f" (limit {TARGETS['channel_max_um']:g} um)" if gaps else ""))
 
 
 def driver_of(design, net):
@@ -254,7 +285,7 @@ def check_scan(design, report):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("part", choices=("floorplan", "scan"))
+    parser.add_argument("part", choices=("floorplan", "scan", "utilization", "channels"))
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--flow", default="flow")
@@ -264,12 +295,16 @@ def main():
         sys.exit(f"FAIL: no placed DEF at {arguments.def_file}")
     design = Def(arguments.def_file)
     report = Report()
-    if arguments.part == "floorplan":
-        if not arguments.lef:
-            sys.exit("FAIL: the floorplan check needs the LEF files for the cell sizes")
-        check_floorplan(design, lef_sizes(arguments.lef), arguments.flow, report)
-    else:
+    if arguments.part == "scan":
         check_scan(design, report)
+    elif not arguments.lef:
+        sys.exit(f"FAIL: the {arguments.part} check needs the LEF files for the cell sizes")
+    elif arguments.part == "floorplan":
+        check_floorplan(design, lef_sizes(arguments.lef), arguments.flow, report)
+    elif arguments.part == "utilization":
+        check_utilization(design, lef_sizes(arguments.lef), report)
+    else:
+        check_channels(design, lef_sizes(arguments.lef), report)
     sys.exit(1 if report.failed else 0)
 
 
