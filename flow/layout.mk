@@ -46,25 +46,42 @@ $(PARTITION_DIR)/3_place.odb: flow/ekf_partition/place.tcl $(PARTITION_DIR)/2_pd
 
 $(PARTITION_PLACED_DEF) $(PARTITION_PLACED_NETLIST): $(PARTITION_DIR)/3_place.odb
 
+# clock tree and routing, each repairing timing with both corners loaded
+$(PARTITION_DIR)/4_cts.odb: flow/ekf_partition/clock.tcl $(PARTITION_DIR)/3_place.odb flow/lib/clock_report.tcl flow/lib/checks.tcl
+	$(call layout_stage,PARTITION,$<,4_cts,CORNERS="SS FF")
+
+$(PARTITION_DIR)/final.odb $(PARTITION_DIR)/final.def $(PARTITION_DIR)/final.v &: flow/ekf_partition/route.tcl $(PARTITION_DIR)/4_cts.odb
+	$(call layout_stage,PARTITION,$<,5_route,CORNERS="SS FF")
+
 # placed timing in each mode
 $(PARTITION_DIR)/3_place.%.log: flow/lib/placed_timing.tcl $(PARTITION_DIR)/3_place.odb constraints/ekf_partition.%.sdc
 	$(call layout_stage,PARTITION,$<,3_place.$*,MODE=$* DESIGN=ekf_partition)
 
-# abstract and timing views of the placed partition
+# hand-off views of the routed partition
 # The views are written from the functional constraints without the driving cells, since a driver
 # on the clock port would be counted into every arc of the model.
 $(PARTITION_DIR)/views.sdc: constraints/ekf_partition.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(PARTITION_DIR)/ekf_partition_SS.lib $(PARTITION_DIR)/ekf_partition.lef &: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/3_place.odb $(PARTITION_DIR)/views.sdc
+$(PARTITION_DIR)/ekf_partition_SS.lib $(PARTITION_DIR)/ekf_partition_SS.spef $(PARTITION_DIR)/ekf_partition.lef $(PARTITION_DIR)/ekf_partition.sdc &: \
+		flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/views.sdc
 	$(call layout_stage,PARTITION,$<,abstract_SS,CORNER=SS)
 
-$(PARTITION_DIR)/ekf_partition_FF.lib: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/3_place.odb $(PARTITION_DIR)/views.sdc
+$(PARTITION_DIR)/ekf_partition_FF.lib $(PARTITION_DIR)/ekf_partition_FF.spef &: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/views.sdc
 	$(call layout_stage,PARTITION,$<,abstract_FF,CORNER=FF)
 
+# GDS from the final DEF, the kit's cells kept as instances and the store macro left as a black box
+KIT_CELL_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PARTITION_DIR)/final.gds: flow/gds.py $(PARTITION_DIR)/final.def
+	klayout -zz -r $< -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(PICTURE_LEFS)" -rd cell_gds="$(KIT_CELL_GDS)" \
+		-rd black_boxes=fakeram_256x64 -rd design=$(PARTITION_DIR)/final.def -rd output=$@ > $(PARTITION_DIR)/gds.log 2>&1 \
+		|| { tail -n 20 $(PARTITION_DIR)/gds.log; exit 1; }
+
 partition-abstract: $(PARTITION_DIR)/ekf_partition.lef $(PARTITION_DIR)/ekf_partition_SS.lib $(PARTITION_DIR)/ekf_partition_FF.lib \
-	$(PARTITION_DIR)/3_place.func.log $(PARTITION_DIR)/3_place.shift.log
+	$(PARTITION_DIR)/ekf_partition_SS.spef $(PARTITION_DIR)/ekf_partition_FF.spef $(PARTITION_DIR)/ekf_partition.sdc \
+	$(PARTITION_DIR)/final.v $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/3_place.func.log $(PARTITION_DIR)/3_place.shift.log
 
 # top, with the partitions as blocks
 TOP_BLOCK_VIEWS := $(PARTITION_DIR)/ekf_partition.lef $(PARTITION_DIR)/ekf_partition_SS.lib
@@ -94,8 +111,12 @@ runs/ekf_partition_placed.png: flow/picture.tcl $(PARTITION_PLACED_DEF)
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PARTITION_PLACED_DEF) PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit $< > $(PARTITION_DIR)/picture.log 2>&1
 
+runs/ekf_partition_routed.png: flow/picture.tcl $(PARTITION_DIR)/final.def
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PARTITION_DIR)/final.def PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit $< > $(PARTITION_DIR)/picture_routed.log 2>&1
+
 runs/ekf_top_placed.png: flow/picture.tcl $(TOP_PLACED_DEF) $(PARTITION_DIR)/ekf_partition.lef
 	PICTURE_LEFS="$(PICTURE_LEFS) $(PARTITION_DIR)/ekf_partition.lef" PICTURE_DEF=$(TOP_PLACED_DEF) PICTURE_OUT=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit $< > $(TOP_DIR)/picture.log 2>&1
 
-layout-pictures: runs/ekf_partition_placed.png runs/ekf_top_placed.png
+layout-pictures: runs/ekf_partition_placed.png runs/ekf_partition_routed.png runs/ekf_top_placed.png

@@ -1,11 +1,16 @@
 source flow/lib/setup.tcl
-read_db $::env(LAYOUT_DIR)/3_place.odb
+read_db $::env(LAYOUT_DIR)/final.odb
+set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_DIR)/views.sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # one corner to a session, so that no arc of the fast view takes the slow corner's delays
-write_timing_model -library_name ekf_partition_$corner $::env(LAYOUT_DIR)/ekf_partition_$corner.lib
+set view $::env(LAYOUT_DIR)/ekf_partition
+write_timing_model -library_name ekf_partition_$corner ${view}_$corner.lib
+write_spef ${view}_$corner.spef
 if {$corner eq "SS"} {
-    write_abstract_lef $::env(LAYOUT_DIR)/ekf_partition.lef
+    write_abstract_lef $view.lef
+    write_sdc $view.sdc
 }

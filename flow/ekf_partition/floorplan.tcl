@@ -54,6 +54,11 @@ set macro_width 16.72
 set macro_height 42.0
 set channel 20.0
 set pin_pitch 0.048
+
+# The lowest and highest pins of a macro stand 0.05 um from its edge, so abutting rows left the router
+# no legal way into the upper row's rd_out[0] past the lower row's obstruction. A gap of about 1 um
+# between the rows gives those pins room.
+set row_gap 1.0
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -75,7 +80,7 @@ foreach entry [lsort -integer -index 0 $banks] {
     lassign $entry bank name
     set column [expr {$bank / 2}]
     set x [expr {$west + $column * $macro_width + (($column + 1) / 2) * $channel}]
-    set y [expr {floor(($north - (2 - $bank % 2) * $macro_height) / $pin_pitch) * $pin_pitch}]
+    set y [expr {floor(($north - (2 - $bank % 2) * $macro_height - (1 - $bank % 2) * $row_gap) / $pin_pitch) * $pin_pitch}]
     set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     odb::dbBox_create [$block findInst $name] $halo $halo $halo $halo
