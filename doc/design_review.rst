@@ -167,8 +167,13 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - An AHB write whose address phase the bus accepted while the slave
        was in reset was answered OKAY and lost.
      - medium
-     - ``ahb_readyout`` is held low in reset. The accepted address phase is
-       recorded and answered with ERROR after the reset.
+     - ``ahb_readyout`` is held low in reset, and every fabric reset ends
+       with a two-cycle ERROR response that answers a transfer accepted
+       during the reset. A first version recorded the accepted address
+       phase and cleared the record when a reset began, but from a random
+       power-up state that record stayed unknown through the first reset,
+       and the project's four-state reset run showed ``ahb_readyout``
+       unknown for two cycles after it.
      - bench run ahb_reset (passes at commit f54be0c)
 
 Simulation cannot show metastability, so the runs named in row 13 cover

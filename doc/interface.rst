@@ -607,11 +607,12 @@ during and after a core reset.
 
 During a fabric reset ``ahb_readyout`` is low. The bus can still accept an
 address phase for the slave when its HREADY comes from another slave. At
-most one transfer can be outstanding in this way. The slave records it, and
-answers it with a two-cycle ERROR response as soon as the reset ends. The
-record is cleared only when a reset begins. At power-up the record starts
-undefined, so the first reset can end with one ERROR response that belongs
-to no transfer. A master with no data phase open ignores it. After the reset, STATUS bit 0
+most one transfer can be outstanding in this way. Every fabric reset ends
+with a two-cycle ERROR response, in the first two cycles after the internal
+reset is released, which answers that transfer or one that was open when
+the reset began. When no transfer is open, no master takes the response,
+since HREADY from this slave matters only to a master in a data phase with
+it. After the reset, STATUS bit 0
 reads zero, the pending commit (if no marker was sent for it) is dropped,
 and shadow and COMMIT writes are refused (STATUS bit 5) for at least two
 and at most eight fabric cycles after ``ahb_readyout`` rises. A write

@@ -26,11 +26,9 @@ module ekf_ahb_slave
   localparam int LOCKOUT_CYCLES = 3;
 
   logic       in_reset;
-  logic       reset_last;
-  logic       held;
+  logic       release_error;
   logic       accept;
   logic       error_first;
-  logic       owed;
 
   logic       addr_shadow;
   logic       addr_commit;
@@ -67,25 +65,14 @@ module ekf_ahb_slave
   assign pending_next = commit_write | (commit_pending & ~commit_ack);
   assign refuse = ahb_write & ((ahb_size != SIZE_WORD) | (guarded & (pending_next | copy_busy | lockout)));
 
-  // reset tracking
+  // Every fabric reset ends with a two-cycle ERROR, which answers any transfer
+  // accepted during the reset or left open when it began. No record is kept,
+  // so the state after reset is known even from a random power-up state.
   always_ff @(posedge clk) begin
-    reset_last <= in_reset;
-  end
-
-  // An address phase that the bus accepts while this slave is in reset is
-  // kept until the reset ends and then answered with ERROR. The record is
-  // cleared only in the first cycle of a reset, so that a long reset does
-  // not lose it. A reset that begins while the bus still waits on this
-  // slave keeps that transfer owed, to avoid a hung bus.
-  assign owed = error_first | (held & ~ahb_readyout);
-
-  always_ff @(posedge clk) begin
-    if (in_reset && reset_last) begin
-      held <= held | accept;
-    end else if (in_reset) begin
-      held <= accept | owed;
+    if (in_reset) begin
+      release_error <= 1'b1;
     end else if (!error_first) begin
-      held <= 1'b0;
+      release_error <= 1'b0;
     end
   end
 
@@ -101,7 +88,7 @@ module ekf_ahb_slave
       ahb_resp <= 1'b1;
       data_read <= 1'b0;
       data_write <= 1'b0;
-    end else if (held) begin
+    end else if (release_error) begin
       ahb_readyout <= 1'b0;
       ahb_resp <= 1'b1;
       data_read <= 1'b0;
