@@ -8,8 +8,8 @@ TOP_PLACED_DEF := $(TOP_DIR)/3_place.def
 
 LAYOUT_COMMON := flow/lib/setup.tcl flow/lib/scan.tcl $(KIT_DIR)/.built
 
-.PHONY: layout kit partition-abstract top-placed layout-pictures
-layout: partition-abstract top-placed
+.PHONY: layout kit partition-abstract top-placed top-final layout-pictures
+layout: partition-abstract top-placed top-final
 kit: $(KIT_DIR)/.built
 
 # run-time platform without the withdrawn macro
@@ -92,7 +92,7 @@ $(TOP_DIR)/1_floorplan.odb: flow/ekf_top/floorplan.tcl $(TOP_NETLIST) constraint
 $(TOP_DIR)/2_pdn.odb: flow/ekf_top/pdn.tcl $(TOP_DIR)/1_floorplan.odb
 	$(call layout_stage,TOP,$<,2_pdn,BLOCK_DIR=$(PARTITION_DIR))
 
-$(TOP_DIR)/3_place.odb: flow/ekf_top/place.tcl $(TOP_DIR)/2_pdn.odb constraints/ekf_top.func.sdc
+$(TOP_DIR)/3_place.odb: flow/ekf_top/place.tcl flow/ekf_top/scan_chains.tcl $(TOP_DIR)/2_pdn.odb constraints/ekf_top.func.sdc
 	$(call layout_stage,TOP,$<,3_place,BLOCK_DIR=$(PARTITION_DIR))
 
 $(TOP_PLACED_DEF): $(TOP_DIR)/3_place.odb
@@ -101,6 +101,37 @@ $(TOP_DIR)/3_place.%.log: flow/lib/placed_timing.tcl $(TOP_DIR)/3_place.odb cons
 	$(call layout_stage,TOP,$<,3_place.$*,BLOCK_DIR=$(PARTITION_DIR) MODE=$* DESIGN=ekf_top)
 
 top-placed: $(TOP_DIR)/3_place.func.log $(TOP_DIR)/3_place.shift.log
+
+# From the clock tree on, the top is repaired at both corners against the partition's routed views, with
+# scan_en and test_mode free so that the shift paths of chains 4 and 5 get hold repair too.
+TOP_REPAIR := BLOCK_DIR=$(PARTITION_DIR) CORNERS="SS FF"
+TOP_REPAIR_VIEWS := $(PARTITION_DIR)/ekf_partition_SS.lib $(PARTITION_DIR)/ekf_partition_FF.lib
+
+$(TOP_DIR)/flow.sdc: constraints/ekf_top.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_case_analysis' $< > $@
+
+$(TOP_DIR)/4_cts.odb: flow/ekf_top/cts.tcl flow/ekf_top/reports.tcl $(TOP_DIR)/3_place.odb $(TOP_DIR)/flow.sdc $(TOP_REPAIR_VIEWS)
+	$(call layout_stage,TOP,$<,4_cts,$(TOP_REPAIR))
+
+$(TOP_DIR)/5_1_grt.odb: flow/ekf_top/grt.tcl $(TOP_DIR)/4_cts.odb
+	$(call layout_stage,TOP,$<,5_1_grt,$(TOP_REPAIR))
+
+$(TOP_DIR)/5_route.odb: flow/ekf_top/route.tcl $(TOP_DIR)/5_1_grt.odb
+	$(call layout_stage,TOP,$<,5_route,$(TOP_REPAIR))
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: flow/ekf_top/final.tcl $(TOP_DIR)/5_route.odb
+	$(call layout_stage,TOP,$<,6_final,$(TOP_REPAIR))
+
+# top GDS with its own cells from the kit, then the partition's GDS in place of its abstract
+$(TOP_DIR)/final.gds: flow/gds.py flow/ekf_top/merge_gds.py $(TOP_DIR)/final.def $(PARTITION_DIR)/final.gds
+	klayout -zz -r flow/gds.py -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(PICTURE_LEFS) $(PARTITION_DIR)/ekf_partition.lef" \
+		-rd cell_gds="$(KIT_CELL_GDS)" -rd black_boxes="fakeram_256x64 ekf_partition" -rd design=$(TOP_DIR)/final.def \
+		-rd output=$(TOP_DIR)/top_cells.gds > $(TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
+	klayout -zz -r flow/ekf_top/merge_gds.py -rd top=$(TOP_DIR)/top_cells.gds -rd blocks=$(PARTITION_DIR)/final.gds \
+		-rd black_boxes=fakeram_256x64 -rd output=$@ >> $(TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
+
+top-final: $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds
 
 # pictures of the placed layouts
 PICTURE_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -119,4 +150,8 @@ runs/ekf_top_placed.png: flow/picture.tcl $(TOP_PLACED_DEF) $(PARTITION_DIR)/ekf
 	PICTURE_LEFS="$(PICTURE_LEFS) $(PARTITION_DIR)/ekf_partition.lef" PICTURE_DEF=$(TOP_PLACED_DEF) PICTURE_OUT=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit $< > $(TOP_DIR)/picture.log 2>&1
 
-layout-pictures: runs/ekf_partition_placed.png runs/ekf_partition_routed.png runs/ekf_top_placed.png
+runs/ekf_top_routed.png: flow/picture.tcl $(TOP_DIR)/final.def $(PARTITION_DIR)/ekf_partition.lef
+	PICTURE_LEFS="$(PICTURE_LEFS) $(PARTITION_DIR)/ekf_partition.lef" PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_OUT=$@ \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit $< > $(TOP_DIR)/picture_routed.log 2>&1
+
+layout-pictures: runs/ekf_partition_placed.png runs/ekf_partition_routed.png runs/ekf_top_placed.png runs/ekf_top_routed.png
