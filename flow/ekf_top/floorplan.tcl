@@ -117,14 +117,15 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # pins
 # Measurements enter on the west end of the spine and results leave on its east end, both on M4 and
-# M6. The register interface, clocks, resets and test ports are on the north edge above the middle
-# channel, on M5 and M7.
+# M6. Chains 0 to 3 enter u_part0 and leave u_part7 with no top flop on the way, so their scan pins
+# stand at those ends too. The register interface, clocks, resets, test ports and the top's own
+# chains are on the north edge above the middle channel, on M5 and M7.
 set spine_edge [format "%.3f-%.3f" [expr {$spine_y + 1.0}] [expr {$spine_y + $spine - 1.0}]]
 set north_edge [format "%.3f-%.3f" [expr {$middle - 25.0}] [expr {$middle + 25.0}]]
 set pin_sides [list \
-    left:$spine_edge {meas_valid meas_ready meas_data*} \
-    right:$spine_edge {res_valid res_ready res_data*} \
-    top:$north_edge {ahb_* core_clk fabric_clk core_rst_n fabric_rst_n scan_en test_mode scan_in* scan_out*}]
+    left:$spine_edge {meas_valid meas_ready meas_data* {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]}} \
+    right:$spine_edge {res_valid res_ready res_data* {scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]}} \
+    top:$north_edge {ahb_* core_rst_n fabric_rst_n scan_en test_mode {scan_in[4]} {scan_in[5]} {scan_out[4]} {scan_out[5]}}]
 foreach {region patterns} $pin_sides {
     set names {}
     foreach pattern $patterns {
@@ -132,6 +133,14 @@ foreach {region patterns} $pin_sides {
     }
     set_io_pin_constraint -pin_names $names -region $region
 }
+
+# Both clock pins sit straight above the root of the core clock tree, so that the wire from the
+# north edge runs down the middle channel without a bend.
+set clock_offset [[[$partition_master findMTerm core_clk] getBBox] xMin]
+set root_x [expr {$edge + 1.5 * $column_pitch + double($clock_offset) / $dbu}]
+place_pin -pin_name core_clk -layer M7 -location [list $root_x $die_height] -pin_size {0.032 0.5} -force_to_die_boundary
+place_pin -pin_name fabric_clk -layer M7 -location [list [expr {$root_x + 1.28}] $die_height] -pin_size {0.032 0.5} \
+    -force_to_die_boundary
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
 report_design_area

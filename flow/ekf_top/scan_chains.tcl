@@ -119,3 +119,72 @@ proc remove_dead_drivers {net} {
         }
     }
 }
+
+# The chain order is read back from the finished layout, from scan_in to scan_out through the buffers
+# and inverters that repair put on the way, so that the list holds for the netlist that is simulated.
+proc trace_chain {chain order_file} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set order [open $order_file w]
+    set position 0
+    while {1} {
+        lassign [next_scan_element $net] kind object inverted
+        if {$kind eq "port"} {
+            if {[$object getName] ne "scan_out\[$chain\]"} {
+                error "chain $chain ends at [$object getName]"
+            }
+            break
+        }
+        if {$position > 0} {
+            puts $order "[expr {$position - 1}] $flop [expr {$flop_inverts ^ $inverted ? "inverting" : "non-inverting"}]"
+        } elseif {$inverted} {
+            error "chain $chain is inverted ahead of its first flop"
+        }
+        set flop [$object getName]
+        set output [$object findITerm QN]
+        set flop_inverts 1
+        if {$output eq "NULL"} {
+            set output [$object findITerm Q]
+            set flop_inverts 0
+        }
+        set net [$output getNet]
+        incr position
+    }
+    puts $order "[expr {$position - 1}] $flop [expr {$flop_inverts ^ $inverted ? "inverting" : "non-inverting"}]"
+    close $order
+    puts "chain $chain traced: $position flops from scan_in\[$chain\] to scan_out\[$chain\]"
+}
+
+# next scan input or scan_out port behind a net, through buffers and inverters alone
+proc next_scan_element {net} {
+    set found {}
+    set front [list [list $net 0]]
+    while {[llength $front]} {
+        set front [lassign $front entry]
+        lassign $entry net inverted
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port $bterm $inverted]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {$pin eq "SI"} {
+                lappend found [list flop $inst $inverted]
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                lappend front [list [[$inst findITerm Y] getNet] $inverted]
+            } elseif {[regexp {^INV} $master]} {
+                lappend front [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "[llength $found] scan elements behind [$net getName]"
+    }
+    return [lindex $found 0]
+}

@@ -1,0 +1,21 @@
+source flow/lib/setup.tcl
+set_thread_count 4
+source flow/ekf_top/reports.tcl
+read_db $::env(LAYOUT_DIR)/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_DIR)/flow.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+detailed_route -output_drc $::env(LAYOUT_DIR)/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# repair on extracted wires
+# Hold at FF lost up to 17 ps from global to detailed routes, so routed repair keeps 5 ps in hand.
+repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -output_drc $::env(LAYOUT_DIR)/5_3_repair_drc.rpt]
+report_slacks "routed repair"
+check_antennas
+
+write_db $::env(LAYOUT_DIR)/5_route.odb
