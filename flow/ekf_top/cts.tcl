@@ -125,8 +125,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # delay of the top flops
-# Delay buffers go in front of each column's flop buffer until the mean arrival at its flops lies
-# within half a buffer of its partitions' pins plus their internal latency.
+# Delay buffers go in front of each column's flop buffer while each brings the mean arrival at its
+# flops nearer to its partitions' pins plus their internal latency. A buffer that overshoots is
+# taken back.
 set internal [partition_latency]
 set delay_cell BUFx2_ASAP7_75t_R
 foreach column {0 1 2 3} {
@@ -136,14 +137,19 @@ foreach column {0 1 2 3} {
     set input [get_pins core_clk_flops$column/A]
     set offset [expr {$flop_mean - [late_arrival $input core_clk]}]
     set added 0
-    set step 20.0
-    while {$target - ([late_arrival $input core_clk] + $offset) > $step / 2.0} {
-        set before [late_arrival $input core_clk]
+    while {1} {
+        set gap [expr {$target - [late_arrival $input core_clk] - $offset}]
+        begin_trial
         insert_buffer -buffer_cell $delay_cell -load_pins [list core_clk_flops$column/A] \
             -location [list [expr {double($column_x($column)) / $dbu}] [expr {double($trunk_y) / $dbu}]] \
             -buffer_name core_clk_delay${column}_$added -net_name core_clk_delay${column}_$added
         estimate_parasitics -placement
-        set step [expr {[late_arrival $input core_clk] - $before}]
+        if {abs($target - [late_arrival $input core_clk] - $offset) >= abs($gap)} {
+            end_trial -undo
+            estimate_parasitics -placement
+            break
+        }
+        end_trial -keep
         incr added
     }
     puts [format "column %d: %d delay buffers, top flops at %.1f ps against %.1f ps" $column $added \

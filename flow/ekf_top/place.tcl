@@ -17,7 +17,10 @@ write_db $::env(LAYOUT_DIR)/3_1_global.odb
 stitch_chain 4 core_clk $::env(LAYOUT_DIR)/scan_chain4.txt
 stitch_chain 5 fabric_clk $::env(LAYOUT_DIR)/scan_chain5.txt
 
-# scan_en is held by case analysis in both modes, so its net is named for buffering
+# port buffers
+# scan_en is held by case analysis in both modes, so port buffering passes it by and its net is
+# named for repair instead.
+buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -176,9 +176,9 @@ proc next_scan_element {net} {
             set master [[$inst getMaster] getName]
             if {$pin eq "SI"} {
                 lappend found [list flop $inst $inverted]
-            } elseif {[regexp {^(BUF|HB)} $master]} {
+            } elseif {[regexp {^(BUF|HB|CKBUF)} $master]} {
                 lappend front [list [[$inst findITerm Y] getNet] $inverted]
-            } elseif {[regexp {^INV} $master]} {
+            } elseif {[regexp {^(INV|CKINV)} $master]} {
                 lappend front [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
             }
         }
