@@ -2,6 +2,7 @@ SYNTH := gatesyn
 PNR := laypnr
 SIM := poppy
 EQ := eqcheck
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 SYNTH_THREADS := 4
 SIM_THREADS := 2
