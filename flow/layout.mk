@@ -92,8 +92,9 @@ $(TOP_DIR)/1_floorplan.odb: flow/ekf_top/floorplan.tcl $(TOP_NETLIST) constraint
 $(TOP_DIR)/2_pdn.odb: flow/ekf_top/pdn.tcl $(TOP_DIR)/1_floorplan.odb
 	$(call layout_stage,TOP,$<,2_pdn,BLOCK_DIR=$(PARTITION_DIR))
 
-$(TOP_DIR)/3_place.odb: flow/ekf_top/place.tcl flow/ekf_top/scan_chains.tcl $(TOP_DIR)/2_pdn.odb constraints/ekf_top.func.sdc
-	$(call layout_stage,TOP,$<,3_place,BLOCK_DIR=$(PARTITION_DIR))
+$(TOP_DIR)/3_place.odb: flow/ekf_top/place.tcl flow/ekf_top/scan_chains.tcl $(TOP_DIR)/2_pdn.odb constraints/ekf_top.func.sdc \
+	$(LAYOUT_HOOKS)
+	$(call layout_stage,TOP,$<,3_place,BLOCK_DIR=$(PARTITION_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS))
 
 $(TOP_PLACED_DEF): $(TOP_DIR)/3_place.odb
 
@@ -104,7 +105,7 @@ top-placed: $(TOP_DIR)/3_place.func.log $(TOP_DIR)/3_place.shift.log
 
 # From the clock tree on, the top is repaired at both corners against the partition's routed views, with
 # scan_en and test_mode free so that the shift paths of chains 4 and 5 get hold repair too.
-TOP_REPAIR := BLOCK_DIR=$(PARTITION_DIR) CORNERS="SS FF"
+TOP_REPAIR := BLOCK_DIR=$(PARTITION_DIR) CORNERS="SS FF" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 TOP_REPAIR_VIEWS := $(PARTITION_DIR)/ekf_partition_SS.lib $(PARTITION_DIR)/ekf_partition_FF.lib
 
 $(TOP_DIR)/flow.sdc: constraints/ekf_top.func.sdc

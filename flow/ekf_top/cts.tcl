@@ -137,20 +137,25 @@ foreach column {0 1 2 3} {
     set input [get_pins core_clk_flops$column/A]
     set offset [expr {$flop_mean - [late_arrival $input core_clk]}]
     set added 0
+    set feed [[$block findInst core_clk_flops$column] findITerm A]
     while {1} {
         set gap [expr {$target - [late_arrival $input core_clk] - $offset}]
-        begin_trial
-        insert_buffer -buffer_cell $delay_cell -load_pins [list core_clk_flops$column/A] \
+        set feed_net [$feed getNet]
+        set delay [insert_buffer -buffer_cell $delay_cell -load_pins [list core_clk_flops$column/A] \
             -location [list [expr {double($column_x($column)) / $dbu}] [expr {double($trunk_y) / $dbu}]] \
-            -buffer_name core_clk_delay${column}_$added -net_name core_clk_delay${column}_$added
+            -buffer_name core_clk_delay${column}_$added -net_name core_clk_delay${column}_$added]
         estimate_parasitics -placement
-        if {abs($target - [late_arrival $input core_clk] - $offset) >= abs($gap)} {
-            end_trial -undo
-            estimate_parasitics -placement
-            break
+        if {abs($target - [late_arrival $input core_clk] - $offset) < abs($gap)} {
+            incr added
+            continue
         }
-        end_trial -keep
-        incr added
+        set delay_net [$feed getNet]
+        $feed disconnect
+        $feed connect $feed_net
+        odb::dbInst_destroy [$block findInst [get_full_name $delay]]
+        odb::dbNet_destroy $delay_net
+        estimate_parasitics -placement
+        break
     }
     puts [format "column %d: %d delay buffers, top flops at %.1f ps against %.1f ps" $column $added \
         [expr {[late_arrival $input core_clk] + $offset}] $target]

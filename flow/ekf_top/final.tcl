@@ -2,6 +2,7 @@ source flow/lib/setup.tcl
 set_thread_count 4
 source flow/ekf_top/reports.tcl
 source flow/ekf_top/scan_chains.tcl
+source $::env(LAYOUT_HOOKS)
 read_db $::env(LAYOUT_DIR)/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_DIR)/flow.sdc
@@ -28,7 +29,7 @@ trace_chain 5 $::env(LAYOUT_DIR)/scan_chain5.txt
 # timing on extracted wires, the functional constraints as signed off
 read_sdc constraints/ekf_top.func.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+layout_hook_extract $platform/rcx_patterns.rules
 report_clock_budget final
 report_slacks final
 report_cells final

@@ -6,9 +6,9 @@ read_sdc constraints/ekf_top.func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7
 
-# Noise cures stay off from here on. At global route they put 8,750 buffers on 7,113 nets into or
-# over the partitions, which no slew, load or timing limit asked for.
-set_signoff_parts -noise_cures 0
+# noise cures off from here on
+source $::env(LAYOUT_HOOKS)
+layout_hook_no_noise_cures
 
 global_placement -timing_driven -density 0.6
 write_db $::env(LAYOUT_DIR)/3_1_global.odb

@@ -1,6 +1,7 @@
 source flow/lib/setup.tcl
 set_thread_count 4
 source flow/ekf_top/reports.tcl
+source $::env(LAYOUT_HOOKS)
 read_db $::env(LAYOUT_DIR)/5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_DIR)/flow.sdc
@@ -13,8 +14,7 @@ detailed_route -output_drc $::env(LAYOUT_DIR)/5_2_route_drc.rpt -bottom_routing_
 
 # repair on extracted wires
 # Hold at FF lost up to 17 ps from global to detailed routes, so routed repair keeps 5 ps in hand.
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -output_drc $::env(LAYOUT_DIR)/5_3_repair_drc.rpt]
+layout_hook_routed_repair 5 $platform/rcx_patterns.rules $::env(LAYOUT_DIR)/5_3_repair_drc.rpt
 report_slacks "routed repair"
 check_antennas
 
