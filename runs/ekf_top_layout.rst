@@ -1,0 +1,128 @@
+Layout of the top
+=================
+
+The top was taken from the synthesis target's netlist (``make build/synth/ekf_top/ekf_top.v``, 14,460
+cells with 3,847 registers) through placement, clock tree, global and detailed routing, fill and the
+GDS merge, against the partition's routed views and GDS of commit b5f4146. Every stage ran on four
+threads, and both corners were loaded from the clock tree on. The figures below are those of the
+scripts as committed at f6962d6.
+
+Clock tree
+----------
+
+The core clock enters above the middle channel and runs straight down to the root of an H-tree in
+the free rows below the register band. One repeater halfway and one half-tree buffer on each side
+bring it to a tap under each column, 1.5 column pitches of wire from the root for every tap. The
+partitions' clock pins hang straight on the taps. The top flops hang on a second buffer beside the
+nearest tap, whose tree is built by the tree builder and then delayed until the mean arrival at its
+flops meets the partitions' pins plus their internal latency (the view's ``max_clock_tree_path`` at
+the pin's slew, with the 5% late derate, 149 ps). The fabric clock has its own tree. Arrivals are late
+arrivals at SS with the derates of the constraints.
+
+==========================  ==============  ========  =================  ==================  ==============
+Stage                       Partition pins  Spread    Top core flops     Partition flops     Fabric flops
+                            (ps)            (ps)      (ps, mean)         (mean, ps)          (ps)
+==========================  ==============  ========  =================  ==================  ==============
+clock tree, placement RC    298.9 to 304.5  5.6       430.5 to 468.7     451.8               260.8 to 265.5
+                                                      (457.1)
+global route                266.7 to 270.3  3.6       419.5 to 454.4     417.9               254.2 to 261.8
+                                                      (439.9)
+final, extracted            230.9 to 235.7  4.8       364.4 to 400.6     382.8               229.5 to 236.2
+                                                      (390.8)
+==========================  ==============  ========  =================  ==================  ==============
+
+On the extracted layout every limit of the split is met: the pins lie under 310 ps and within 20 ps of
+each other, and every top flop lies within 30 ps of the partitions' mean (352.8 to 412.8 ps) and under
+570 ps. At global route the latest top flop was 6.5 ps past that window, which the routed wires then
+closed. No delay buffer was needed in front of the flop trees with the routed views.
+
+Stages
+------
+
+Slacks are in ps, setup at SS and FF and hold at SS and FF. The total negative slack was 0 at every
+stage. Cells leave out the partitions, taps and fill. Placement is timed with ideal clocks.
+
+=========================  ======  ======  =================  =================  ========  =====
+Stage                      Time    Cells   Setup (SS, FF)     Hold (SS, FF)      Overflow  DRC
+=========================  ======  ======  =================  =================  ========  =====
+placement                  17 s    21,128  +128.3, +391.8     +41.1, +18.7
+clock tree and repair      25 s    21,631  +145.6, +389.5     +43.1, +8.2
+global route and repair    19 s    22,689  +81.4, +361.9      +42.8, +13.2       0
+detailed route and repair  167 s   22,695  +123.8, +373.9     +43.9, +12.0                 92
+final, extracted           12 s    22,695  +123.6, +373.7     +43.9, +12.0                 92
+=========================  ======  ======  =================  =================  ========  =====
+
+The first global routes overflowed on 23,196 gcell edges, and the congestion rounds cleared them
+all. The tightest spot, in the spine at (411.5, 131.1) um, was at 114% of what detailed routing can
+fill. The GDS merge took 76 s.
+
+Sign-off's slack and electrical checks were run on the final DEF (``--only slack,electrical``) with a
+copy of the configuration whose partition entry names the SS view as its typical view too, because the
+configuration has no typical view of the partition. Both passed, with a worst setup slack of +127.6 ps
+(``meas_valid`` to ``u_meas_input.u_link.main_data[81]`` at SS) and a worst hold slack of +11.0 ps.
+The typical-corner items of that run rest on the stand-in view.
+
+Trunk resistance
+----------------
+
+The findings on the trunk, the noise cures and the scan pins were made before the partition's routed
+views existed, on a copy of its placed view whose clock pin had the load of a buffer and whose arcs
+carried 220 ps of internal latency. The first trunk had plain wires, and the taps came 346 ps late and
+the pins up to 352 ps, against 310 ps. The clock reached the root 151 ps after the port, and each 126 um leg cost
+17 to 20 ps of wire besides its buffer. Inverters of the same drive in place of the buffers made it
+worse (taps at 384 ps), since their larger input loaded each leg. Double width and spacing on the pin's
+wire and the trunk brought the root to 128 ps and the pins to 297.6 to 302.5 ps.
+
+Noise cures
+-----------
+
+Repair on the first global routes inserted 8,750 buffers in 7,543 nets and resized 5,226 cells::
+
+    [INFO RSZ-9972] Found 7113 net(s) into or over blocks that need sharper edges.
+    [INFO RSZ-0038] Inserted 8750 buffers in 7543 nets.
+
+No slew, load or timing limit asked for them, and setup had met before the repair. With noise cures
+off from placement on, the same step inserted 120 buffers, and the top came to 19,607 cells at global
+route in place of 28,247.
+
+Scan pins of chains 0 to 3
+--------------------------
+
+Chains 0 to 3 enter ``u_part0`` and leave ``u_part7`` with no top flop between the port and the
+partition. With their pins on the north edge, the wire from ``scan_in[0]`` to ``u_part0`` took eight
+buffers and 321 ps, and the path missed setup by 114 ps at SS after the tree. The ``scan_out[0..3]``
+ports missed by up to 19 ps. Their pins now stand at the west and east ends of the spine beside the
+measurement and result pins, and both paths meet.
+
+Port buffers
+------------
+
+The electrical check first failed with ``17 ports meet logic with no buffer or pad between``
+(``ahb_addr[10]`` and 16 more). Placement now puts a buffer on every port that switches, 136 inputs
+and 298 outputs, and the check passes.
+
+Router violations at the partition pins
+---------------------------------------
+
+Detailed routing leaves 92 violations (88 metal spacing and 4 end-of-line keep-out, all on M5 and M6)
+at the partitions' pin edges, 15 at each lower partition and 8 at each upper one, at the same places
+in every column. The partition's abstract merges its own wires near the pins into wide obstructions
+that touch or cover the pins, for example an M5 obstruction from x = 37.392 to 51.048 um along the pin
+edge, over ``meas_data[103]`` and its neighbours. An abstract written from the same routed partition
+with ``-bloat_factor 0 -edge_detail 3`` keeps the exact shapes near the edge. With it the top routed
+with 0 violations, met setup and hold at both corners (+153.0 ps and +12.3 ps), and kept its clock
+within the split (pins 233.7 to 239.0 ps, top flops 372.5 to 408.6 ps).
+
+Not run or open
+---------------
+
+- The 92 router violations stand until the partition's abstract is written with exact edge shapes,
+  so the top's routing check and DRC would fail now.
+- The configuration of the top has no typical view of the partition, so its slack and electrical
+  checks do not run unchanged. Its power and clock checks need that view too.
+- DRC, LVS, IR and the rest of the top's sign-off were not run. The merged GDS has not been checked
+  beyond its cells: the partition's layout takes the place of its abstract, the store macro stays a
+  black box, and no cell other than the store macro is empty.
+- The scan order of chains 4 and 5 is read back from the final database into ``scan_chain4.txt`` and
+  ``scan_chain5.txt`` (2,918 and 925 flops, every flop inverting). The shift simulation itself was
+  not run here.
