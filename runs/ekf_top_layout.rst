@@ -54,7 +54,8 @@ final, extracted           12 s    22,695  +123.6, +373.7     +43.9, +12.0      
 
 The first global routes overflowed on 23,196 gcell edges, and the congestion rounds cleared them
 all. The tightest spot, in the spine at (411.5, 131.1) um, was at 114% of what detailed routing can
-fill. The GDS merge took 76 s.
+fill. The antenna check found no violation after global and after detailed routing, since the kit's
+technology LEF states no antenna rules, so no repair was made. The GDS merge took 76 s.
 
 Sign-off's slack and electrical checks were run on the final DEF (``--only slack,electrical``) with a
 copy of the configuration whose partition entry names the SS view as its typical view too, because the
