@@ -112,7 +112,13 @@ $(TOP_DIR)/flow.sdc: constraints/ekf_top.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_case_analysis' $< > $@
 
-$(TOP_DIR)/4_cts.odb: flow/ekf_top/cts.tcl flow/ekf_top/reports.tcl $(TOP_DIR)/3_place.odb $(TOP_DIR)/flow.sdc $(TOP_REPAIR_VIEWS)
+# mean clock latency inside the routed partition, which the top flops are balanced to
+$(TOP_DIR)/partition_latency.txt: flow/ekf_top/partition_clock.tcl flow/ekf_top/reports.tcl $(PARTITION_DIR)/final.odb \
+	$(PARTITION_DIR)/ekf_partition_SS.spef constraints/ekf_partition.func.sdc
+	$(call layout_stage,TOP,$<,partition_clock,PARTITION_DIR=$(PARTITION_DIR) CORNERS=SS)
+
+$(TOP_DIR)/4_cts.odb: flow/ekf_top/cts.tcl flow/ekf_top/reports.tcl $(TOP_DIR)/3_place.odb $(TOP_DIR)/flow.sdc $(TOP_REPAIR_VIEWS) \
+	$(TOP_DIR)/partition_latency.txt
 	$(call layout_stage,TOP,$<,4_cts,$(TOP_REPAIR))
 
 $(TOP_DIR)/5_1_grt.odb: flow/ekf_top/grt.tcl $(TOP_DIR)/4_cts.odb

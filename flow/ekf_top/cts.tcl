@@ -157,8 +157,28 @@ foreach column {0 1 2 3} {
         estimate_parasitics -placement
         break
     }
-    puts [format "column %d: %d delay buffers, top flops at %.1f ps against %.1f ps" $column $added \
-        [expr {[late_arrival $input core_clk] + $offset}] $target]
+
+    # The flop buffer's own size then trims what is left, in steps finer than a delay buffer.
+    set flop_buffer [$block findInst core_clk_flops$column]
+    set output [get_pins core_clk_flops$column/Y]
+    set output_offset [expr {[late_arrival $input core_clk] + $offset - [late_arrival $output core_clk]}]
+    set best [$flop_buffer getMaster]
+    set best_gap [expr {abs($target - [late_arrival $output core_clk] - $output_offset)}]
+    foreach size {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f} {
+        $flop_buffer swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
+        estimate_parasitics -placement
+        set gap [expr {abs($target - [late_arrival $output core_clk] - $output_offset)}]
+        if {$gap < $best_gap} {
+            set best [$flop_buffer getMaster]
+            set best_gap $gap
+        }
+    }
+    $flop_buffer swapMaster $best
+    estimate_parasitics -placement
+
+    set flop_mean [lindex [statistics [lmap pin $flop_pins($column) {late_arrival $pin core_clk}]] 1]
+    puts [format "column %d: %d delay buffers, %s, top flops at %.1f ps against %.1f ps" $column $added \
+        [$best getName] $flop_mean $target]
 }
 
 detailed_placement

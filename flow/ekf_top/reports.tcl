@@ -1,5 +1,5 @@
 # Latencies are late arrivals at SS with the derates of the SDC. A partition's flops are counted at
-# its clock pin plus the internal latency of its timing view.
+# its clock pin plus its internal latency.
 proc late_arrival {pin clock} {
     with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
     if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
@@ -8,37 +8,14 @@ proc late_arrival {pin clock} {
     return $late
 }
 
-# The view gives the latency against the slew at the clock pin. It is read at the slew of u_part0's
-# pin and raised by the late cell derate of the constraints, as flat timing would count it.
+# The partitions' internal latency is the mean late arrival at their clock sinks, measured on the
+# routed partition. The timing view's clock tree path gave 149 ps with the late derate, and flat
+# timing 191 ps, which left the top flops 46 ps early.
 proc partition_latency {} {
-    set view [open $::env(BLOCK_DIR)/ekf_partition_SS.lib]
-    set text [read $view]
-    close $view
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([-0-9., ]+)"\)} $text -> template values]} {
-        error "no max_clock_tree_path in the partition's view"
-    }
-    set values [split [string map {" " ""} $values] ,]
-    if {[llength $values] == 1} {
-        return [expr {1.05 * [lindex $values 0]}]
-    }
-    set pattern [string cat {lu_table_template\(} $template {\) \{[^\}]*index_1\("([-0-9., ]+)"\)}]
-    if {![regexp $pattern $text -> index]} {
-        error "no index for $template in the partition's view"
-    }
-    set index [split [string map {" " ""} $index] ,]
-    set slew [get_property [get_pins u_part0/core_clk] slew_max]
-    set latency [lindex $values end]
-    for {set i 1} {$i < [llength $index]} {incr i} {
-        set low [lindex $index [expr {$i - 1}]]
-        set high [lindex $index $i]
-        if {$slew <= $high} {
-            set share [expr {max(0.0, ($slew - $low) / ($high - $low))}]
-            set before [lindex $values [expr {$i - 1}]]
-            set latency [expr {$before + $share * ([lindex $values $i] - $before)}]
-            break
-        }
-    }
-    return [expr {1.05 * $latency}]
+    set record [open $::env(LAYOUT_DIR)/partition_latency.txt]
+    set latency [string trim [read $record]]
+    close $record
+    return $latency
 }
 
 proc statistics {values} {
