@@ -3,9 +3,9 @@ Layout of the top
 
 The top was taken from the synthesis target's netlist (``make build/synth/ekf_top/ekf_top.v``, 14,460
 cells with 3,847 registers) through placement, clock tree, global and detailed routing, fill and the
-GDS merge, against the partition's routed views and GDS of commit b5f4146. Every stage ran on four
-threads, and both corners were loaded from the clock tree on. The figures below are those of the
-scripts as committed at f6962d6.
+GDS merge, against the partition's routed views, database and GDS of commit b5f4146. Every stage ran
+on four threads, and both corners were loaded from the clock tree on. The figures below are those of
+the scripts as committed at 1b66df5.
 
 Clock tree
 ----------
@@ -14,27 +14,31 @@ The core clock enters above the middle channel and runs straight down to the roo
 the free rows below the register band. One repeater halfway and one half-tree buffer on each side
 bring it to a tap under each column, 1.5 column pitches of wire from the root for every tap. The
 partitions' clock pins hang straight on the taps. The top flops hang on a second buffer beside the
-nearest tap, whose tree is built by the tree builder and then delayed until the mean arrival at its
-flops meets the partitions' pins plus their internal latency (the view's ``max_clock_tree_path`` at
-the pin's slew, with the 5% late derate, 149 ps). The fabric clock has its own tree. Arrivals are late
-arrivals at SS with the derates of the constraints.
+nearest tap, whose tree is built by the tree builder. Delay buffers and the size of that buffer then
+bring the mean arrival at each column's flops to its partitions' pins plus their internal latency,
+the mean late arrival at the clock sinks of the routed partition driven by the tap's cell (179.4 ps).
+The fabric clock has its own tree. Arrivals are late arrivals at SS with the derates of the
+constraints.
 
-==========================  ==============  ========  =================  ==================  ==============
-Stage                       Partition pins  Spread    Top core flops     Partition flops     Fabric flops
-                            (ps)            (ps)      (ps, mean)         (mean, ps)          (ps)
-==========================  ==============  ========  =================  ==================  ==============
-clock tree, placement RC    298.9 to 304.5  5.6       430.5 to 468.7     451.8               260.8 to 265.5
-                                                      (457.1)
-global route                266.7 to 270.3  3.6       419.5 to 454.4     417.9               254.2 to 261.8
-                                                      (439.9)
-final, extracted            230.9 to 235.7  4.8       364.4 to 400.6     382.8               229.5 to 236.2
-                                                      (390.8)
-==========================  ==============  ========  =================  ==================  ==============
+==========================  ==============  ========  =================  ===============  ==============
+Stage                       Partition pins  Spread    Top core flops     Partition flops  Fabric flops
+                            (ps)            (ps)      (ps, mean)         (mean, ps)       (ps)
+==========================  ==============  ========  =================  ===============  ==============
+clock tree, placement RC    298.3 to 303.7  5.4       481.7 to 502.2     480.4            260.8 to 265.5
+                                                      (490.4)
+global route                264.5 to 268.1  3.6       458.7 to 483.9     445.6            255.9 to 263.6
+                                                      (471.2)
+final, extracted            230.6 to 235.2  4.6       410.2 to 433.4     412.7            228.8 to 236.6
+                                                      (422.2)
+flat, both levels routed    239.4 to 249.7  10.3      419.8 to 449.3     423.6
+==========================  ==============  ========  =================  ===============  ==============
 
-On the extracted layout every limit of the split is met: the pins lie under 310 ps and within 20 ps of
-each other, and every top flop lies within 30 ps of the partitions' mean (352.8 to 412.8 ps) and under
-570 ps. At global route the latest top flop was 6.5 ps past that window, which the routed wires then
-closed. No delay buffer was needed in front of the flop trees with the routed views.
+The flat row comes from the project's clock insertion check on the sign-off extraction of the top and
+the partition's own netlist and parasitics. It passes every limit of the split: pins under 310 ps and
+within 20 ps of each other, top flops within 30 ps of the partitions' mean (25.6 ps) and under 570 ps,
+449.3 ps of insertion and 46.8 ps of skew over 69,952 clock pins. The flat check counts a partition's
+pin at the first cell inside it, about 10 ps past the pin itself. At global route the latest top flop
+was 8.3 ps past the window of that stage's estimate, which the routed wires closed.
 
 Stages
 ------
@@ -46,22 +50,36 @@ stage. Cells leave out the partitions, taps and fill. Placement is timed with id
 Stage                      Time    Cells   Setup (SS, FF)     Hold (SS, FF)      Overflow  DRC
 =========================  ======  ======  =================  =================  ========  =====
 placement                  17 s    21,128  +128.3, +391.8     +41.1, +18.7
-clock tree and repair      25 s    21,631  +145.6, +389.5     +43.1, +8.2
-global route and repair    19 s    22,689  +81.4, +361.9      +42.8, +13.2       0
-detailed route and repair  167 s   22,695  +123.8, +373.9     +43.9, +12.0                 92
-final, extracted           12 s    22,695  +123.6, +373.7     +43.9, +12.0                 92
+clock tree and repair      33 s    20,604  +126.8, +378.6     +18.7, +6.4
+global route and repair    20 s    21,707  +166.0, +370.4     +32.8, +10.9       0
+detailed route and repair  142 s   21,707  +184.5, +384.2     +33.7, +10.7                 92
+final, extracted           13 s    21,707  +183.7, +384.0     +33.8, +10.7                 92
 =========================  ======  ======  =================  =================  ========  =====
 
-The first global routes overflowed on 23,196 gcell edges, and the congestion rounds cleared them
+The first global routes overflowed on 21,065 gcell edges, and the congestion rounds cleared them
 all. The tightest spot, in the spine at (411.5, 131.1) um, was at 114% of what detailed routing can
 fill. The antenna check found no violation after global and after detailed routing, since the kit's
-technology LEF states no antenna rules, so no repair was made. The GDS merge took 76 s.
+technology LEF states no antenna rules, so no repair was made. The GDS merge took 81 s.
 
 Sign-off's slack and electrical checks were run on the final DEF (``--only slack,electrical``) with a
 copy of the configuration whose partition entry names the SS view as its typical view too, because the
-configuration has no typical view of the partition. Both passed, with a worst setup slack of +127.6 ps
-(``meas_valid`` to ``u_meas_input.u_link.main_data[81]`` at SS) and a worst hold slack of +11.0 ps.
-The typical-corner items of that run rest on the stand-in view.
+configuration has no typical view of the partition. Both passed, with a worst setup slack of +189.6 ps
+(``meas_valid`` to ``u_meas_input.u_link.spare_data[44]`` at SS) and a worst hold slack of +7.3 ps
+(``scan_in[4]`` to the first flop of chain 4 at FF). The typical-corner items of that run rest on the
+stand-in view.
+
+Partition latency
+-----------------
+
+The top flops were first balanced to the clock tree path of the partition's timing view, 142 ps at
+the pin's slew and 149 ps with the late derate. Flat timing then failed the split::
+
+    FAIL clock top_to_partition_mean: 45.7 ps (limit 30 ps) (partition mean 424.4 ps, top 378.6 to 417.2 ps)
+
+The routed partition, timed alone with the tap's cell driving its clock pin, has its clock sinks 163.9
+to 193.2 ps after the pin, 179.4 ps on average, so the view's figure is 30 ps short of the mean. The
+top now takes the measured mean. Trimming each column with its flop buffer's size also narrowed the
+spread of the top flops from 36 to 23 ps.
 
 Trunk resistance
 ----------------
@@ -69,10 +87,10 @@ Trunk resistance
 The findings on the trunk, the noise cures and the scan pins were made before the partition's routed
 views existed, on a copy of its placed view whose clock pin had the load of a buffer and whose arcs
 carried 220 ps of internal latency. The first trunk had plain wires, and the taps came 346 ps late and
-the pins up to 352 ps, against 310 ps. The clock reached the root 151 ps after the port, and each 126 um leg cost
-17 to 20 ps of wire besides its buffer. Inverters of the same drive in place of the buffers made it
-worse (taps at 384 ps), since their larger input loaded each leg. Double width and spacing on the pin's
-wire and the trunk brought the root to 128 ps and the pins to 297.6 to 302.5 ps.
+the pins up to 352 ps, against 310 ps. The clock reached the root 151 ps after the port, and each 126 um
+leg cost 17 to 20 ps of wire besides its buffer. Inverters of the same drive in place of the buffers
+made it worse (taps at 384 ps), since their larger input loaded each leg. Double width and spacing on
+the pin's wire and the trunk brought the root to 128 ps and the pins to 297.6 to 302.5 ps.
 
 Noise cures
 -----------
@@ -105,14 +123,14 @@ and 298 outputs, and the check passes.
 Router violations at the partition pins
 ---------------------------------------
 
-Detailed routing leaves 92 violations (88 metal spacing and 4 end-of-line keep-out, all on M5 and M6)
-at the partitions' pin edges, 15 at each lower partition and 8 at each upper one, at the same places
-in every column. The partition's abstract merges its own wires near the pins into wide obstructions
-that touch or cover the pins, for example an M5 obstruction from x = 37.392 to 51.048 um along the pin
+Detailed routing leaves 92 violations (88 metal spacing and 4 end-of-line keep-out, on M5 and M6) at
+the partitions' pin edges, 15 at each lower partition and 8 at each upper one, at the same places in
+every column. The partition's abstract merges its own wires near the pins into wide obstructions that
+touch or cover the pins, for example an M5 obstruction from x = 37.392 to 51.048 um along the pin
 edge, over ``meas_data[103]`` and its neighbours. An abstract written from the same routed partition
 with ``-bloat_factor 0 -edge_detail 3`` keeps the exact shapes near the edge. With it the top routed
-with 0 violations, met setup and hold at both corners (+153.0 ps and +12.3 ps), and kept its clock
-within the split (pins 233.7 to 239.0 ps, top flops 372.5 to 408.6 ps).
+with 0 violations, met setup and hold at both corners (+140.5 ps and +14.3 ps), and kept its clock
+within the split (pins 230.5 to 237.0 ps, top flops 409.5 to 437.5 ps).
 
 Not run or open
 ---------------
@@ -124,6 +142,7 @@ Not run or open
 - DRC, LVS, IR and the rest of the top's sign-off were not run. The merged GDS has not been checked
   beyond its cells: the partition's layout takes the place of its abstract, the store macro stays a
   black box, and no cell other than the store macro is empty.
+- The top flops lie 25.6 ps from the partitions' mean in flat timing, 4.4 ps inside the limit.
 - The scan order of chains 4 and 5 is read back from the final database into ``scan_chain4.txt`` and
   ``scan_chain5.txt`` (2,918 and 925 flops, every flop inverting). The shift simulation itself was
   not run here.
