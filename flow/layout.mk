@@ -121,13 +121,14 @@ $(TOP_DIR)/4_cts.odb: flow/ekf_top/cts.tcl flow/ekf_top/reports.tcl $(TOP_DIR)/3
 	$(TOP_DIR)/partition_latency.txt
 	$(call layout_stage,TOP,$<,4_cts,$(TOP_REPAIR))
 
-$(TOP_DIR)/5_1_grt.odb: flow/ekf_top/grt.tcl $(TOP_DIR)/4_cts.odb
+$(TOP_DIR)/5_1_grt.odb: flow/ekf_top/grt.tcl flow/ekf_top/reports.tcl $(TOP_DIR)/4_cts.odb
 	$(call layout_stage,TOP,$<,5_1_grt,$(TOP_REPAIR))
 
-$(TOP_DIR)/5_route.odb: flow/ekf_top/route.tcl $(TOP_DIR)/5_1_grt.odb
+$(TOP_DIR)/5_route.odb: flow/ekf_top/route.tcl $(TOP_DIR)/5_1_grt.odb $(LAYOUT_HOOKS)
 	$(call layout_stage,TOP,$<,5_route,$(TOP_REPAIR))
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: flow/ekf_top/final.tcl $(TOP_DIR)/5_route.odb
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: flow/ekf_top/final.tcl flow/ekf_top/scan_chains.tcl \
+	$(TOP_DIR)/5_route.odb
 	$(call layout_stage,TOP,$<,6_final,$(TOP_REPAIR))
 
 # top GDS with its own cells from the kit, then the partition's GDS in place of its abstract
