@@ -12,7 +12,7 @@ set_wire_rc -clock -layer M5
 set report $::env(LAYOUT_DIR)/5_route
 
 # global route
-global_route -congestion_report_file $report.congestion.rpt
+global_route -congestion_report_file $report.congestion.rpt -verbose
 estimate_parasitics -global_routing
 foreach corner $corners {
     puts "setup at $corner, global routes"
