@@ -18,6 +18,14 @@ module ekf_tb;
   localparam int ERROR_LIMIT = 40;
   localparam int MAX_FRAMES = 16;
 
+  localparam int COMMIT_SETTLE = 16;
+
+  // tracks of the bench's own, on partition 0 above the addresses that the cases use
+  localparam int ZERO_VELOCITY_TRACK = 8 * 100;
+  localparam int SMALL_DEPTH_TRACK = 8 * 101;
+  localparam int RANGE_TRACK_BASE = 8 * 104;
+  localparam int SPINE_FILL = 20;
+
   localparam logic [7:0] OP_MEASURE = 8'h01;
   localparam logic [7:0] OP_COMMIT = 8'h02;
   localparam logic [7:0] OP_DRAIN = 8'h03;
@@ -121,6 +129,7 @@ module ekf_tb;
 
   // scoreboard
   logic [255:0] expected_queue [PARTITIONS][$];
+  logic [255:0] compare_mask [PARTITIONS][$];
   longint accept_cycles [PARTITIONS][$];
   int sent_count [PARTITIONS];
   int received_count [PARTITIONS];
@@ -365,6 +374,7 @@ module ekf_tb;
     int partition;
     int frame;
     logic [255:0] expected;
+    logic [255:0] mask;
     longint now;
     now = core_cycle + 1;
     last_progress_cycle = core_cycle;
@@ -387,8 +397,10 @@ module ekf_tb;
       fail($sformatf("extra result from partition %0d: %h", partition, word));
     end else begin
       expected = expected_queue[partition].pop_front();
-      if (word !== expected) begin
-        fail($sformatf("result %0d of partition %0d differs in%s", received_count[partition] - 1, partition, describe_difference(word, expected)));
+      mask = compare_mask[partition].pop_front();
+      if ((word & mask) !== (expected & mask)) begin
+        fail($sformatf("result %0d of partition %0d differs in%s", received_count[partition] - 1, partition,
+                       describe_difference(word & mask, expected & mask)));
         $display("  got      %h", word);
         $display("  expected %h", expected);
       end
@@ -408,6 +420,13 @@ module ekf_tb;
     end
     next_was_waiting[partition] = accept_cycles[partition].size() > 0 && accept_cycles[partition][0] + INTERVAL_LEAD <= now;
     previous_result_cycle[partition] = now;
+  endtask
+
+  task automatic expect_result(input logic [255:0] word, input logic [255:0] mask);
+    int partition;
+    partition = int'(word[RESULT_ID_LSB +: 3]);
+    expected_queue[partition].push_back(word);
+    compare_mask[partition].push_back(mask);
   endtask
 
   function automatic string describe_difference(logic [255:0] got, logic [255:0] expected);
@@ -442,6 +461,7 @@ module ekf_tb;
   task automatic clear_scoreboard();
     for (int p = 0; p < PARTITIONS; p++) begin
       expected_queue[p].delete();
+      compare_mask[p].delete();
       accept_cycles[p].delete();
       frame_of_measurement[p].delete();
       sent_count[p] = 0;
@@ -464,7 +484,6 @@ module ekf_tb;
 
   task automatic load_case(input string name);
     string folder;
-    int partition;
     folder = {case_root, "/", name, "/"};
     case_name = name;
     foreach (stim_lines[i]) stim_lines[i] = '1;
@@ -506,8 +525,7 @@ module ekf_tb;
     check_info(folder);
 
     for (int i = 0; i < expect_count; i++) begin
-      partition = int'(expect_lines[i][RESULT_ID_LSB +: 3]);
-      expected_queue[partition].push_back(expect_lines[i][255:0]);
+      expect_result(expect_lines[i][255:0], '1);
       if (expect_lines[i][RESULT_FAULT_BIT]) begin
         cause_expected[expect_lines[i][RESULT_CAUSE_LSB +: 3]]++;
       end
@@ -905,6 +923,110 @@ module ekf_tb;
         fail($sformatf("case faults holds no result with fault cause %0d", cause));
       end
     end
+    range_and_velocity_tracks();
+    check_all_answered(1'b1);
+  endtask
+
+  function automatic logic [127:0] measurement_word(input int id, input logic [31:0] u, input logic [31:0] v,
+                                                    input logic [31:0] d, input bit new_track, input bit frame_start);
+    logic [127:0] word;
+    word = '0;
+    word[31:0] = u;
+    word[63:32] = v;
+    word[95:64] = d;
+    word[LINK_ID_LSB +: TRACK_ID_BITS] = TRACK_ID_BITS'(id);
+    word[LINK_NEW_BIT] = new_track;
+    word[LINK_SOF_BIT] = frame_start;
+    return word;
+  endfunction
+
+  function automatic logic [255:0] result_word(input int id, input logic [191:0] state, input int age, input bit init);
+    logic [255:0] word;
+    word = '0;
+    word[191:0] = state;
+    word[RESULT_ID_LSB +: TRACK_ID_BITS] = TRACK_ID_BITS'(id);
+    word[RESULT_AGE_LSB +: AGE_BITS] = AGE_BITS'(age);
+    word[RESULT_VALID_BIT] = 1'b1;
+    word[RESULT_NEW_BIT] = init;
+    return word;
+  endfunction
+
+  // The expected words of these tracks follow from the specification alone.
+  //
+  // Disparities of +inf and 2^127 have reciprocals that flush to zero, so X, Y and Z are +0 under any
+  // set. Twenty of them fill the intake of partition 0 and stall the spine, so the start-of-frame
+  // measurement behind them has to wait before its frame marker can leave the top.
+  //
+  // That measurement takes a set without velocity uncertainty. With p0_vel, q_vel_xy and q_vel_z at
+  // zero the velocity rows of the covariance stay zero, so the gain has no velocity rows and every
+  // velocity stays exactly zero through any number of updates. The positions are not compared, as
+  // only the model gives them to the bit.
+  //
+  // A disparity of 2^126 gives Z = fB * 2^-126 exactly. With the default camera (cx 640, cy 360,
+  // fx and fy 800, fB 96), u = 639 and v = 361 then give X = -Z / fx and Y = Z / fy, both below 2^-126,
+  // so they flush to zero with the sign of the exact result.
+  task automatic range_and_velocity_tracks();
+    logic [31:0] set [PARAM_COUNT];
+    logic [31:0] fb;
+    logic [31:0] u [4] = '{32'h4424_0000, 32'h4424_c000, 32'h4425_a000, 32'h4422_8000};
+    logic [31:0] v [4] = '{32'h43b0_0000, 32'h43af_0000, 32'h43ad_8000, 32'h43b4_0000};
+    logic [31:0] d [4] = '{32'h4100_0000, 32'h4104_0000, 32'h4108_0000, 32'h40f8_0000};
+    logic [255:0] velocity_mask;
+    logic [191:0] small_depth_state;
+    int track;
+
+    // first set of the case without velocity uncertainty
+    for (int k = 0; k < PARAM_COUNT; k++) begin
+      set[k] = param_lines[k][31:0];
+    end
+    set[P_P0_VEL] = 32'h0;
+    set[P_Q_VEL_XY] = 32'h0;
+    set[P_Q_VEL_Z] = 32'h0;
+
+    fb = set[P_FB];
+    if (set[P_CX] != 32'h4420_0000 || set[P_CY] != 32'h43b4_0000 || set[P_FX] != 32'h4448_0000
+        || set[P_FY] != 32'h4448_0000 || fb != 32'h42c0_0000) begin
+      fail("the first set of case faults does not hold the default camera that the range tracks need");
+      return;
+    end
+
+    ahb_lock.get(1);
+    wait_status_clear((32'h1 << ST_PENDING) | (32'h1 << ST_BUSY) | (32'h1 << ST_LOCKOUT));
+    for (int k = 0; k < PARAM_COUNT; k++) begin
+      ahb_write_word(AHB_SHADOW_BASE + 12'(4 * k), set[k], 1'b0);
+    end
+    ahb_write_word(AHB_COMMIT, 32'h1, 1'b0);
+    ahb_lock.put(1);
+    repeat (COMMIT_SETTLE) @(negedge core_clk);
+
+    // depths that flush to zero, ahead of the frame start
+    for (int i = 0; i < SPINE_FILL; i++) begin
+      track = RANGE_TRACK_BASE + PARTITIONS * i;
+      meas_queue.push_back(measurement_word(track, u[0], v[0], i % 2 == 0 ? 32'h7f80_0000 : 32'h7f00_0000, 1'b1, 1'b0));
+      expect_result(result_word(track, '0, 0, 1'b1), '1);
+    end
+
+    // velocity words compared without their sign
+    velocity_mask = '1;
+    velocity_mask[95:0] = '0;
+    velocity_mask[127] = 1'b0;
+    velocity_mask[159] = 1'b0;
+    velocity_mask[191] = 1'b0;
+
+    meas_queue.push_back(measurement_word(ZERO_VELOCITY_TRACK, u[0], v[0], d[0], 1'b1, 1'b1));
+    expect_result(result_word(ZERO_VELOCITY_TRACK, '0, 0, 1'b1), velocity_mask);
+    small_depth_state = '0;
+    small_depth_state[31:0] = 32'h8000_0000;
+    small_depth_state[95:64] = {fb[31], fb[30:23] - 8'd126, fb[22:0]};
+    meas_queue.push_back(measurement_word(SMALL_DEPTH_TRACK, 32'h441f_c000, 32'h43b4_8000, 32'h7e80_0000, 1'b1, 1'b0));
+    expect_result(result_word(SMALL_DEPTH_TRACK, small_depth_state, 0, 1'b1), '1);
+    for (int update = 1; update < 4; update++) begin
+      meas_queue.push_back(measurement_word(ZERO_VELOCITY_TRACK, u[update], v[update], d[update], 1'b0, 1'b0));
+      expect_result(result_word(ZERO_VELOCITY_TRACK, '0, update, 1'b0), velocity_mask);
+    end
+    wait_meas_queue_empty();
+    wait_results();
+    wait_copied();
   endtask
 
   // core reset in mid-traffic
