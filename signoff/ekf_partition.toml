@@ -36,3 +36,18 @@ reason = "the layout swaps in the scan flops and stitches the four chains, and f
 what = "unread_input"
 names = ["test_mode"]
 reason = "the interface specification gives every partition a test_mode pin, but the partition has no test logic beyond scan, which scan_en alone controls"
+
+[[coverage.exclude]]
+module = "ekf_fma"
+text = ["lead >= 7'd75"]
+reason = "the exact sum stays below 2^74 (the addend lies below 2^74 with zeros under the product, and the product below 2^48), so its leading one is at bit 73 or lower and the anticipator, which errs by one place at most, never marks bit 75. The clamp only guards the shift"
+
+[[coverage.exclude]]
+module = "ekf_microcode"
+text = ["default: {age_zero, record_valid, record_fault}"]
+reason = "the initialization program probes only causes 1 and 2, the update program only causes 3 to 6, and the cause register clears at each slot start before the program is chosen, so an initialization never meets causes 3 to 7 and an update never meets 1, 2 or 7"
+
+[[coverage.exclude]]
+module = "ekf_regfile"
+text = ["< WORDS) ? words"]
+reason = "the generated microcode reads no register word above 77 and the partition has 80, so no read address below 0x80 takes the zero arm"

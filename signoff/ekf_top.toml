@@ -179,3 +179,23 @@ sources.VSS = [
   ["M9", 500.0, 263.0], ["M9", 550.0, 263.0], ["M9", 600.0, 263.0], ["M9", 650.0, 263.0], ["M9", 700.0, 263.0],
   ["M9", 750.0, 263.0], ["M9", 800.0, 263.0], ["M9", 850.0, 263.0], ["M9", 900.0, 263.0], ["M9", 950.0, 263.0],
 ]
+
+[[coverage.exclude]]
+module = "ekf_fma"
+text = ["lead >= 7'd75"]
+reason = "the exact sum stays below 2^74 (the addend lies below 2^74 with zeros under the product, and the product below 2^48), so its leading one is at bit 73 or lower and the anticipator, which errs by one place at most, never marks bit 75. The clamp only guards the shift"
+
+[[coverage.exclude]]
+module = "ekf_microcode"
+text = ["default: {age_zero, record_valid, record_fault}"]
+reason = "the initialization program probes only causes 1 and 2, the update program only causes 3 to 6, and the cause register clears at each slot start before the program is chosen, so an initialization never meets causes 3 to 7 and an update never meets 1, 2 or 7"
+
+[[coverage.exclude]]
+module = "ekf_regfile"
+text = ["< WORDS) ? words"]
+reason = "the generated microcode reads no register word above 77 and the partition has 80, so no read address below 0x80 takes the zero arm"
+
+[[coverage.exclude]]
+module = "ekf_param_copy"
+text = ["default: begin"]
+reason = "the state register holds nine enumerated codes in four bits, reset and every transition lead only to those codes, and each has its own case item"
