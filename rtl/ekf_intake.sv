@@ -21,7 +21,7 @@ module ekf_intake
   logic                 arrived;
   logic                 take;
 
-  logic [MEAS_BITS-1:0] entries [DEPTH];
+  logic [DEPTH-1:0][MEAS_BITS-1:0] entries;
   logic [3:0]           write_ptr;
   logic [3:0]           read_ptr;
   logic [4:0]           count;
@@ -40,9 +40,12 @@ module ekf_intake
   assign next_count = count + {4'd0, arrived} - {4'd0, take};
 
   // fifo entries, one clock gate each
+  // Each entry is a register of its own rather than a word of an unpacked
+  // array, which would read as a memory with sixteen write clocks.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic enable;
-    logic entry_clk;
+    logic                 enable;
+    logic                 entry_clk;
+    logic [MEAS_BITS-1:0] value;
 
     assign enable = arrived & (write_ptr == 4'(entry));
 
@@ -54,8 +57,10 @@ module ekf_intake
     );
 
     always_ff @(posedge entry_clk) begin
-      entries[entry] <= data_pin;
+      value <= data_pin;
     end
+
+    assign entries[entry] = value;
   end
 
   always_ff @(posedge clk) begin
