@@ -1,0 +1,93 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are in ps at SS (setup) and FF (hold), with the
+5% derates and the uncertainties of the constraints. Placed runs are timed with ideal clocks and
+estimated wires, later runs with the built tree and, from detailed routing on, extracted wires.
+Area is the die outline (or the core, where so marked), with the utilization of cells, taps and
+macros over the core. The record of each run is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 16 9 7 9 8 7 14 12
+
+   * - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 4417f67
+     - partition
+     - synthesis, units apart
+     - +1 (estimate)
+     -
+     -
+     -
+     -
+     - 36,488 cells
+     - ``first_synthesis.rst``
+   * - fc1a5a1
+     - partition
+     - synthesis, units apart
+     - +6 (estimate)
+     -
+     -
+     -
+     -
+     - 29,139 cells
+     - ``first_synthesis.rst``, specification unit table
+   * - 9f53309
+     - partition
+     - placement
+     - +15.1
+     - 0
+     -
+     -
+     -
+     - 239.3 x 119.9 um core, 54.0%
+     - ``placement.rst``
+   * - 9f53309
+     - top
+     - placement (scratch netlist)
+     - +94.7
+     - 0
+     -
+     -
+     -
+     - 1002.7 x 284.6 um die
+     - ``placement.rst``
+   * - 676b035
+     - partition
+     - routed, extracted
+     - +40.1
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 241.5 x 122.0 um die, 56.0%
+     - ``ekf_partition_signoff.rst``
+   * - b5f4146
+     - partition
+     - whole sign-off, first run
+     - +85
+     -
+     - +8
+     - 0
+     - 0
+     - 241.5 x 122.0 um die
+     - ``ekf_partition_signoff.rst`` (SIGNOFF FAIL)
+   * - 129f393
+     - top
+     - routed, extracted, GDS merged
+     - +183.7
+     - 0
+     - +10.7
+     - 0
+     - 92
+     - 1002.7 x 284.6 um die
+     - ``ekf_top_layout.rst``
