@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count 6
 
 set kit $::env(KIT_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
