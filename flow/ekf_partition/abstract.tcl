@@ -11,6 +11,9 @@ set view $::env(LAYOUT_DIR)/ekf_partition
 write_timing_model -library_name ekf_partition_$corner ${view}_$corner.lib
 write_spef ${view}_$corner.spef
 if {$corner eq "SS"} {
-    write_abstract_lef $view.lef
+    # Shapes are not grown, and only those within 3 um of the edge are kept. The default merged the
+    # partition's wires near its pins into M5 and M6 obstructions over the pins, which the top's router
+    # could not reach.
+    write_abstract_lef -bloat_factor 0 -edge_detail 3 $view.lef
     write_sdc $view.sdc
 }
