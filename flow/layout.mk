@@ -71,6 +71,9 @@ $(PARTITION_DIR)/ekf_partition_SS.lib $(PARTITION_DIR)/ekf_partition_SS.spef $(P
 $(PARTITION_DIR)/ekf_partition_FF.lib $(PARTITION_DIR)/ekf_partition_FF.spef &: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/views.sdc
 	$(call layout_stage,PARTITION,$<,abstract_FF,CORNER=FF)
 
+$(PARTITION_DIR)/ekf_partition_TT.lib $(PARTITION_DIR)/ekf_partition_TT.spef &: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/views.sdc
+	$(call layout_stage,PARTITION,$<,abstract_TT,CORNER=TT)
+
 # GDS from the final DEF, the kit's cells kept as instances and the store macro left as a black box
 KIT_CELL_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -80,7 +83,8 @@ $(PARTITION_DIR)/final.gds: flow/gds.py $(PARTITION_DIR)/final.def
 		|| { tail -n 20 $(PARTITION_DIR)/gds.log; exit 1; }
 
 partition-abstract: $(PARTITION_DIR)/ekf_partition.lef $(PARTITION_DIR)/ekf_partition_SS.lib $(PARTITION_DIR)/ekf_partition_FF.lib \
-	$(PARTITION_DIR)/ekf_partition_SS.spef $(PARTITION_DIR)/ekf_partition_FF.spef $(PARTITION_DIR)/ekf_partition.sdc \
+	$(PARTITION_DIR)/ekf_partition_TT.lib $(PARTITION_DIR)/ekf_partition_SS.spef $(PARTITION_DIR)/ekf_partition_FF.spef \
+	$(PARTITION_DIR)/ekf_partition_TT.spef $(PARTITION_DIR)/ekf_partition.sdc \
 	$(PARTITION_DIR)/final.v $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/3_place.func.log $(PARTITION_DIR)/3_place.shift.log
 
 # top, with the partitions as blocks
