@@ -22,7 +22,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "ekf_partition"
 lef = "build/ekf_partition/ekf_partition.lef"
 gds = "build/ekf_partition/final.gds"
-lib = { slow = "build/ekf_partition/ekf_partition_SS.lib", fast = "build/ekf_partition/ekf_partition_FF.lib" }
+lib = { slow = "build/ekf_partition/ekf_partition_SS.lib", fast = "build/ekf_partition/ekf_partition_FF.lib", typical = "build/ekf_partition/ekf_partition_TT.lib" }
 
 # port budgets beyond the locked functional ones: the links in shift mode, the scan ports, and the
 # drivers of the clock, reset and test inputs
