@@ -6,10 +6,16 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
-# one corner to a session, so that no arc of the fast view takes the slow corner's delays
 set view $::env(LAYOUT_DIR)/ekf_partition
-write_timing_model -library_name ekf_partition_$corner ${view}_$corner.lib
+
+# The timer sees the extracted wires only once they are read back from the SPEF. A model written
+# straight after the extraction holds no wire delay (clock to res_valid 222 ps against 317 ps at SS).
 write_spef ${view}_$corner.spef
+read_spef ${view}_$corner.spef
+
+# one corner to a session, so that no arc of the fast view takes the slow corner's delays
+write_timing_model -library_name ekf_partition_$corner ${view}_$corner.lib
+
 if {$corner eq "SS"} {
     # Shapes are not grown, and only those within 3 um of the edge are kept. The default merged the
     # partition's wires near its pins into M5 and M6 obstructions over the pins, which the top's router
