@@ -141,3 +141,47 @@ cleared::
 
 With ASAP7's 1 nm grid at 1000 database units a micron, the grid check can only fail where the units
 or the grid change.
+
+Refresh at commit 1c9e784
+-------------------------
+
+The partition was rebuilt by ``make layout`` after the intake was changed to hold each entry in a
+register of its own, on six threads per stage. Synthesis gave 27,206 cells with 8,365 registers. The
+new netlist differs from the last one only in register names (``u_intake.entries[3][71]`` is now
+``u_intake.g_entry[3].value[71]``), and the layout came out the same to the last figure of every log:
+31,362 placed cells, +12.9 ps setup at placement, 0 global route overflow, 0 router violations,
+435,150 um of wire, and the same clock tree (insertion 230.5 ps, spread 30.9 ps).
+
+======================  ===================  ===================
+Routed, extracted       676b035              1c9e784
+======================  ===================  ===================
+setup (SS, FF, ps)      +40.1, +311.2        +40.1, +311.2
+hold (SS, FF, ps)       +18.8, +6.8          +18.8, +6.8
+clock at SS, flops      201.3 to 230.5 ps    201.3 to 230.5 ps
+clock at SS, macros     199.5 to 212.9 ps    199.5 to 212.9 ps
+======================  ===================  ===================
+
+Two things changed in the hand-off views. The abstract is written with ``-bloat_factor 0 -edge_detail
+3``, which keeps the exact shapes within 3 um of the edge in place of the wide M5 and M6 obstructions
+that covered the pins. A typical view (``ekf_partition_TT.lib`` and its SPEF) is written like the SS
+and FF ones, in a session with only the kit's TT libraries loaded.
+
+The timing models had held no wire delay. The layout tool hands an extraction to the timer only when
+the SPEF is read back, and the views script wrote the model straight after extracting::
+
+    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction
+
+The script now writes the SPEF, reads it back, and then writes the model. The arcs grew as follows
+(first table entry of each, SS):
+
+===============================================  ===========  ==========
+Arc                                              No wires     With wires
+===============================================  ===========  ==========
+core_clk to res_valid, rise (ps)                 222.3        317.1
+meas_valid setup constraint, rise (ps)           92.1         141.9
+max clock tree path, rise (ps)                   140.5        189.5
+===============================================  ===========  ==========
+
+The clock tree path with wires lies close to the 187.0 ps mean that the top now measures on the routed
+partition, where the model without wires had been 30 ps short of it. The routed partition was not
+signed off again, and its rtl check was not run after the refresh.

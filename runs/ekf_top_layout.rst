@@ -146,3 +146,79 @@ Not run or open
 - The scan order of chains 4 and 5 is read back from the final database into ``scan_chain4.txt`` and
   ``scan_chain5.txt`` (2,918 and 925 flops, every flop inverting). The shift simulation itself was
   not run here.
+
+Refresh at commit 1c9e784
+-------------------------
+
+Both levels were rebuilt by ``make layout`` after the AHB slave and the intake changed, the top on
+four threads and the partition on six. The top's netlist has 14,474 cells with 3,846 registers. The
+partition's views changed in two ways: the abstract keeps the exact shapes within 3 um of its edge
+(``-bloat_factor 0 -edge_detail 3``), and the timing models now carry the partition's wire delays,
+which the earlier ones left out (clock to ``res_valid`` 317 ps at SS in place of 222 ps). The mean
+clock latency inside the routed partition is now 187.0 ps (169.2 to 203.6 ps over 8,379 sinks), and
+the top flops are balanced to it.
+
+With the exact edges, detailed routing converged to 0 violations, and the final DRC check found none.
+The top's setup slack at SS fell by 86 ps. Its worst path now runs from ``res_ready`` to
+``u_res_output.main_data[180]`` inside the top, which synthesis also names as its latest path. The
+cause of the drop was not traced further.
+
+=======================================  =================  =================
+Final, extracted                         1b66df5            1c9e784
+=======================================  =================  =================
+cells (partitions, taps, fill aside)     21,707             20,703
+setup (SS, FF, ps)                       +183.7, +384.0     +97.5, +337.6
+hold (SS, FF, ps)                        +33.8, +10.7       +38.8, +10.5
+global route overflow                    0                  0
+router violations                        92                 0
+partition pins (ps)                      230.6 to 235.2     235.6 to 242.4
+top core flops (ps)                      410.2 to 433.4     416.4 to 450.5
+partition flops, mean (ps)               412.7              426.3
+fabric flops (ps)                        228.8 to 236.6     247.4 to 256.5
+=======================================  =================  =================
+
+Stages of the new run, slacks in ps (placement with ideal clocks, in the functional mode at SS):
+
+=========================  ======  =================  =================  ========  =====
+Stage                      Cells   Setup (SS, FF)     Hold (SS, FF)      Overflow  DRC
+=========================  ======  =================  =================  ========  =====
+placement                  20,854  +109.8
+clock tree and repair              +122.5, +352.1     +33.2, +10.3
+global route and repair    20,703  +85.3, +335.8      +35.8, +13.1       0
+detailed route and repair  20,703  +97.8, +337.5      +38.9, +10.0                 0
+final, extracted           20,703  +97.5, +337.6      +38.8, +10.5                 0
+=========================  ======  =================  =================  ========  =====
+
+The first global routes overflowed on 20,789 gcell edges, and the congestion rounds cleared them all.
+The total negative slack was 0 at every stage, and the antenna check found nothing. The clock budget
+of the final stage, as the flow prints it::
+
+    partition pins       235.6 to  242.4, spread   6.8 (limits 310, 20)
+    partition flops      426.3 mean (pins plus 187.0 inside)
+    top core flops       416.4 to  450.5, mean  433.8, 2920 flops (limits 570, 396.3 to 456.3)
+    top fabric flops     247.4 to  256.5, mean  253.2, 926 flops
+
+The latest top flop is 5.8 ps inside the window of 30 ps around the partitions' mean. Chain 4 traces
+2,918 flops and chain 5 traces 924, one fewer than before.
+
+Sign-off's placement, electrical and slack checks passed on the final DEF with the partition's SS, FF
+and TT views (``--only slack,electrical,routing,placement``). Slack was timed on the views, not flat.
+
+=======  ================  ================  ================
+Mode     SS (setup, hold)  FF (setup, hold)  TT (setup, hold)
+=======  ================  ================  ================
+func     +90.3, +38.3      +336.7, +11.0     +251.8, +24.3
+shift    +769.5, +38.3     +1019.6, +11.0    +933.0, +24.3
+=======  ================  ================  ================
+
+The worst hold path is ``scan_in[2]`` into ``u_part0`` at FF.
+
+Not run or open
+---------------
+
+- The routing check of that sign-off run had not finished when the run was stopped, so the 0 router
+  violations rest on the router's own final check.
+- The flat clock check was not run again. The latest top flop lies 24.2 ps from the partitions' mean in the
+  flow's own budget, against 25.6 ps in the last flat check.
+- DRC, LVS, IR and the rest of the top's sign-off were not run, and the merged GDS was not checked
+  beyond its cells.
