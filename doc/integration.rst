@@ -26,7 +26,8 @@ without the driving-cell lines, so that a driver is not counted twice at the top
    * - partition abstract
      - ``ekf_partition/ekf_partition.lef``
    * - partition timing models
-     - ``ekf_partition/ekf_partition_SS.lib``, ``ekf_partition/ekf_partition_FF.lib``
+     - ``ekf_partition/ekf_partition_SS.lib``, ``ekf_partition/ekf_partition_TT.lib``,
+       ``ekf_partition/ekf_partition_FF.lib``
    * - partition netlist, parasitics and constraints
      - ``ekf_partition/final.v``, ``ekf_partition/ekf_partition_SS.spef``,
        ``ekf_partition/ekf_partition_FF.spef``, ``ekf_partition/ekf_partition.sdc``

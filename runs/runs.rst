@@ -91,3 +91,33 @@ macros over the core. The record of each run is named in the last column.
      - 92
      - 1002.7 x 284.6 um die
      - ``ekf_top_layout.rst``
+   * - 676b035
+     - partition
+     - whole sign-off, second run
+     - +50.0
+     -
+     - +6.9
+     - 0
+     - 0
+     - 241.5 x 122.0 um die
+     - ``ekf_partition_signoff.rst`` (SIGNOFF FAIL: rtl, mutants)
+   * - 1c9e784
+     - partition
+     - routed, extracted, views with wire delays
+     - +40.1
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 241.5 x 122.0 um die, 56.0%
+     - ``ekf_partition_signoff.rst``
+   * - 1c9e784
+     - top
+     - routed, extracted, GDS merged
+     - +97.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 1002.7 x 284.6 um die
+     - ``ekf_top_layout.rst``
