@@ -4,7 +4,7 @@ import random
 import sys
 
 from model import fp32, scene
-from model.ekf_program import PARAMETER_NAMES, Record, step
+from model.ekf_program import MEASUREMENT_WORDS, PARAMETER_NAMES, PROGRAMS, RECORD_WORDS, Record, execute, step
 
 PARTITIONS = 8
 COMMIT_SETTLE_CYCLES = 32
@@ -305,8 +305,93 @@ def build_after_reset():
     return case
 
 
+# Scene seeds and partition-0 addresses whose measurements on the predicted projection make an
+# innovation cancel to below 2^15 units of the product's last place, in carry-save patterns that the
+# anticipator's terms at bits 14 and 16 of the FMA decide. They were picked by running the innovations
+# of 199 seeds through the FMA with those terms altered, which changed the result of one track in 340.
+CANCEL_TRACKS = [(80, [18, 204]), (94, [1, 178, 219])]
+CANCEL_LEAD_LIMIT = 15
+
+
+def on_prediction(record, parameters):
+    """Measurement words at the projection that the update of the record predicts."""
+    inputs = dict(zip(RECORD_WORDS, record.words))
+    inputs.update(zip(MEASUREMENT_WORDS, [0, 0, 0]))
+    inputs.update(zip(PARAMETER_NAMES, parameters))
+    values = execute("update", inputs)
+    p = dict(zip(PARAMETER_NAMES, parameters))
+    one = fp32.from_float(1.0)
+    u = fp32.fma(p["cx"], one, fp32.multiply(p["fx"], values["xn"]))
+    v = fp32.fma(p["cy"], one, fp32.multiply(p["fy"], values["yn"]))
+    d = fp32.multiply(p["fb"], values["iz"])
+    return [u, v, d]
+
+
+def cancellation_lead(a, b, c, negate_product, negate_addend):
+    """Leading one of an exact multiply-add sum, counted from the last place of the product."""
+    if fp32.is_zero(a) or fp32.is_zero(b) or fp32.is_zero(c):
+        return None
+    (mantissa_a, exponent_a), (mantissa_b, exponent_b) = fp32._significand(a), fp32._significand(b)
+    mantissa_c, exponent_c = fp32._significand(c)
+    shift = exponent_c - exponent_a - exponent_b
+    if shift < 0:
+        return None
+    product = mantissa_a * mantissa_b
+    addend = mantissa_c << shift
+    if ((a ^ b) >> 31) ^ int(negate_product) != (c >> 31) ^ int(negate_addend):
+        addend = -addend
+    total = abs(product + addend)
+    return total.bit_length() - 1 if total else None
+
+
+def innovation_leads(record, measurement, parameters):
+    inputs = dict(zip(RECORD_WORDS, record.words))
+    inputs.update(zip(MEASUREMENT_WORDS, measurement))
+    inputs.update(zip(PARAMETER_NAMES, parameters))
+    values = execute("update", inputs)
+    leads = []
+    for operation in PROGRAMS["update"]:
+        if operation[0] == "fma" and operation[1] in ("yu", "yv", "yd"):
+            _, _, a, b, c, negate_product, negate_addend = operation
+            leads.append(cancellation_lead(values[a], values[b], values[c], negate_product, negate_addend))
+    return leads
+
+
+def build_cancel():
+    case = Case("cancel", "five tracks of partition 0 initialized and then measured exactly at their predicted projection, "
+                          "with focal lengths that are not round numbers, so that the innovations cancel to the "
+                          "rounding residue of the projection")
+    parameters = scene.default_parameters(fx=801.7, fy=801.2, fb=96.2)
+    index = case.add_parameters(parameters)
+    case.commit(index)
+    case.wait_copy()
+    words = case.parameter_sets[index]
+
+    # initialization frame, the points of each scene spread over all 256 addresses of partition 0
+    track_ids = []
+    for seed, addresses in CANCEL_TRACKS:
+        world = Scene(seed, [PARTITIONS * address for address in range(256)])
+        for address in addresses:
+            track_ids.append(PARTITIONS * address)
+            case.measure(track_ids[-1], world.measure(track_ids[-1], parameters), True, len(track_ids) == 1)
+    assert len(set(track_ids)) == len(track_ids), "the scenes share an address"
+
+    # update frame on the predicted projections
+    first = True
+    for track_id in track_ids:
+        record = case.bank.records[0][track_id // PARTITIONS]
+        measurement = on_prediction(record, words)
+        leads = innovation_leads(record, measurement, words)
+        assert any(lead is not None and lead < CANCEL_LEAD_LIMIT for lead in leads), \
+            f"track {track_id}: no innovation cancels below bit {CANCEL_LEAD_LIMIT} ({leads})"
+        case.measure(track_id, measurement, False, first)
+        first = False
+    case.wait_results()
+    return case
+
+
 BUILDERS = [build_frame64, build_workload, build_random256, build_same_track, build_commit, build_faults,
-            build_after_reset]
+            build_after_reset, build_cancel]
 
 
 def readme(cases):
