@@ -50,7 +50,8 @@
       "+test=commit",
       "+test=copy_reset",
       "+test=faults",
-      "+test=ahb_reset"
+      "+test=ahb_reset",
+      "+test=cancel"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1414,6 +1414,7 @@ module ekf_tb;
       "copy_reset": test_copy_reset();
       "faults": test_faults();
       "ahb_reset": test_ahb_reset();
+      "cancel": test_case("cancel");
       default: fail({"unknown test ", test_name});
     endcase
     end_run();
