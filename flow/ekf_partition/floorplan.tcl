@@ -25,10 +25,13 @@ foreach inst [$block getInsts] {
 }
 
 # Taps at the kit's 25 um with end caps on every row piece take about 0.5% of the core, which is
-# counted into the 53% so that cells, taps and macros reach it together.
+# counted into the 53% so that cells, taps and macros reach it together. The clock tree, port buffers
+# and timing repair add about 16% to the cell area of the scan netlist (5,231 to 6,092 um2 in the
+# routed layout of commit 1c9e784), so the core is sized for the routed cells.
 set utilization 0.53
 set tap_share 0.005
-set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+set layout_growth 1.16
+set core_area [expr {($cell_area * $layout_growth + $macro_area) / ($utilization - $tap_share)}]
 set row_height 0.27
 set site_width 0.054
 set rows [expr {round(sqrt($core_area / 2.0) / $row_height)}]
