@@ -10,10 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The mesh is M8 and M9 over the whole die. The spine's rails reach it through M5 straps, and the
 # partitions' M6 straps through via stacks under every M9 strap that crosses them. Cuts from M5 up are
 # spread to 0.114 um, because the default via arrays break the cut spacing of V6 to V8.
+# The spine's M5 straps are 0.216 um every 2.16 um. With 0.12 um every 4.32 um the own estimate read
+# 3.5% of drop on VSS in the spine, against 1.7% with these.
 define_pdn_grid -name top -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
