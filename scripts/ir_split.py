@@ -17,7 +17,7 @@ def sources(configuration, out, volts):
     out.mkdir(parents=True, exist_ok=True)
     for net, points in power["sources"].items():
         supply = volts if net == "VDD" else 0.0
-        (out / f"{net}.vsrc").write_text("".join(f"{x}, {y}, 16, {supply}\n" for layer, x, y in points))
+        (out / f"{net}.vsrc").write_text("".join(f"{x}, {y}, 2, {supply}\n" for layer, x, y in points))
 
 
 def signoff_figure(report):
