@@ -48,12 +48,24 @@ so every timing figure through it is an estimate.
 Placement in the SoC
 --------------------
 
-The block is a rectangle of about 1,003 x 285 um at the last layout (the plan's 966 x 276 um grew
-with the partition outline). Measurement pins are on the west edge, result pins on the east edge,
-and the AHB, clock, reset and test pins on the north edge above the middle channel. The scan pins of
-chains 0 to 3 stand at the west and east ends of the spine. Top signals use M1 to M7, and M8 and M9
-carry the supply mesh. The SoC feeds the mesh at its bump sites, one per rail every 50 um in each
-direction, on the M9 straps under a 16 um pad.
+The block is a rectangle of 1,030.3 x 290.8 um at the last layout. The plan's 966 x 276 um grew
+because the partition outline was sized again from the synthesized area, to 248.1 x 125.3 um, so
+that the routed partition keeps 53% utilization. Measurement pins are on the west edge, result
+pins on the east edge, and the AHB, clock, reset and test pins on the north edge above the middle
+channel. The scan pins of chains 0 to 3 stand at the west and east ends of the spine. Top signals
+use M1 to M7, and M8 and M9 carry the supply mesh.
+
+The SoC feeds the mesh at its bump sites, one per rail every 50 um in each direction, on the M9
+straps under a 16 um pad. The M9 straps of each net stand every 20 um, so the bump array must keep
+to the offsets below, which put each pad over a strap of its own net. The sign-off IR figures are
+taken with exactly these bumps.
+
+======  =====================  =====================  =========
+rail    first bump (x, y, um)  pitch (x, y, um)       bumps
+======  =====================  =====================  =========
+VDD     9, 17                  50, 50                 126
+VSS     19, 42                 50, 50                 105
+======  =====================  =====================  =========
 
 
 Clocks and resets

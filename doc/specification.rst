@@ -434,21 +434,21 @@ Partition
 
 The partition is a 2:1 rectangle with its pins on the long edge that faces
 the spine (south in its own frame). Its outline follows from 53%
-utilization, counted as standard cells, taps and macros over the core area.
-These figures are estimates until the synthesized area replaces them at RTL
-freeze.
+utilization, counted as standard cells, taps and macros over the core area
+of the routed layout. The figures below come from the synthesized netlist at
+RTL freeze. The clock tree, port buffers and timing repair add about 16% to
+the cell area of the scan netlist, and the core is sized for that.
 
 ============================================== ==============
 item                                           area
 ============================================== ==============
 fourteen macros of 16.72 x 42 um               9,831 um2
-24,000 instances at about 0.18 um2 each        4,300 um2
-core area at 53%                               26,600 um2
-2:1 outline                                    230 x 115 um
+27,192 cells of the scan netlist               5,231 um2
+the same after layout growth of 16%            6,068 um2
+core area at 53%, taps included                30,284 um2
+2:1 core                                       246.0 x 123.1 um
+outline with 1.08 um margins                   248.1 x 125.3 um
 ============================================== ==============
-
-The average of 0.18 um2 per instance assumes that about a third of the
-instances are scan flops of 0.36 um2.
 
 The fourteen macros stand in two rows of seven against the north edge. Each
 macro has its 139 signal pins on M4 along one 42 um side. Columns are
@@ -469,17 +469,17 @@ top straps on M6.
 Top
 ~~~
 
-The top is about 966 x 276 um (7:2). Two rows of four partitions face a
+The top is 1,030.3 x 290.8 um (7:2). Two rows of four partitions face a
 central spine, and the lower row is mirrored about the x axis so that its
 pins also face the spine. Column c (0 to 3, west to east) holds
 ``u_part(2c)`` in the upper row and ``u_part(2c+1)`` in the lower row.
 
-===================== ===================================== ============
-direction             sum                                   size
-===================== ===================================== ============
-width                 4 x 230 + 3 x 12 channels + 2 x 5     966 um
-height                2 x 115 + 36 spine + 2 x 5            276 um
-===================== ===================================== ============
+========== ============================================ ============
+direction  sum                                          size
+========== ============================================ ============
+width      4 x 248.1 + 3 x 11.1 channels + 2 x 2.2      1,030.3 um
+height     2 x 125.3 + 35.9 spine + 2 x 2.2             290.8 um
+========== ============================================ ============
 
 The top routes on M1 to M7 and over a partition only on M7, which runs north
 to south, so every east-west wire of the top runs in the spine. The spine
