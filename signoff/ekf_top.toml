@@ -97,6 +97,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in the scan flops and stitches chains 4 and 5 of the top, and functional mode holds scan_en low"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_trans[0]"]
+reason = "the register map has word registers only, so the byte address bits are not decoded (a transfer that is not a word is refused by its size), and a transfer is accepted on HTRANS[1] alone, which tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["meas_data[109]", "meas_data[110]", "meas_data[111]", "meas_data[112]", "meas_data[113]", "meas_data[114]", "meas_data[115]", "meas_data[116]", "meas_data[117]", "meas_data[118]", "meas_data[119]", "meas_data[120]", "meas_data[121]", "meas_data[122]", "meas_data[123]", "meas_data[124]", "meas_data[125]", "meas_data[126]", "meas_data[127]"]
+reason = "bits 127 to 109 of the measurement word are zero by the interface specification and are not passed to the partitions"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
