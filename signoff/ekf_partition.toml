@@ -1,6 +1,5 @@
 include = "signoff/ekf_partition.limits.toml"
 design = "designs/ekf_partition.json"
-patience = 4
 
 [files]
 synth = "build/synth/ekf_partition/ekf_partition.v"
