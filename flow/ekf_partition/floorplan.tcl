@@ -113,6 +113,10 @@ foreach {from to patterns} $pin_groups {
     set region [format "bottom:%.3f-%.3f" [expr {$edge_start + $from * $edge_length}] [expr {$edge_start + $to * $edge_length}]]
     set_io_pin_constraint -pin_names $names -region $region
 }
+# Pins reach 0.24 um into the block. At the 0.084 um default, a top wire that ends at a pin's access
+# point had the end-of-line keep-out of M5 reach past the pin into the wire behind it, which the
+# abstract gives as an obstruction, so sign-off's routing check marked every partition pin.
+set_pin_length -hor_length 0.24 -ver_length 0.24
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
 report_design_area
