@@ -64,9 +64,12 @@ $(PARTITION_DIR)/views.sdc: constraints/ekf_partition.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(PARTITION_DIR)/ekf_partition_SS.lib $(PARTITION_DIR)/ekf_partition_SS.spef $(PARTITION_DIR)/ekf_partition.lef $(PARTITION_DIR)/ekf_partition.sdc &: \
-		flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/views.sdc
+$(PARTITION_DIR)/ekf_partition_SS.lib $(PARTITION_DIR)/ekf_partition_SS.spef $(PARTITION_DIR)/ekf_partition_abstract.lef \
+		$(PARTITION_DIR)/ekf_partition.sdc &: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/views.sdc
 	$(call layout_stage,PARTITION,$<,abstract_SS,CORNER=SS)
+
+$(PARTITION_DIR)/ekf_partition.lef: flow/lib/pin_ends.py $(PARTITION_DIR)/ekf_partition_abstract.lef
+	python3 $^ $@
 
 $(PARTITION_DIR)/ekf_partition_FF.lib $(PARTITION_DIR)/ekf_partition_FF.spef &: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/views.sdc
 	$(call layout_stage,PARTITION,$<,abstract_FF,CORNER=FF)

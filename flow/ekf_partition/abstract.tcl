@@ -20,6 +20,7 @@ if {$corner eq "SS"} {
     # Shapes are not grown, and only those within 3 um of the edge are kept. The default merged the
     # partition's wires near its pins into M5 and M6 obstructions over the pins, which the top's router
     # could not reach.
-    write_abstract_lef -bloat_factor 0 -edge_detail 3 $view.lef
+    # The pins are then extended over their own wires in the obstruction (flow/lib/pin_ends.py).
+    write_abstract_lef -bloat_factor 0 -edge_detail 3 ${view}_abstract.lef
     write_sdc $view.sdc
 }
