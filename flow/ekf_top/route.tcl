@@ -16,6 +16,10 @@ detailed_route -output_drc $::env(LAYOUT_DIR)/5_2_route_drc.rpt -bottom_routing_
 # Hold at FF lost up to 17 ps from global to detailed routes, so routed repair keeps 5 ps in hand.
 layout_hook_routed_repair 5 $platform/rcx_patterns.rules $::env(LAYOUT_DIR)/5_3_repair_drc.rpt
 report_slacks "routed repair"
+
+# The repair's last extraction drops the router's patches, which left a few M3 and M6 spacing and
+# width markers in sign-off's routing check. A last route puts them back.
+detailed_route -output_drc $::env(LAYOUT_DIR)/5_4_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 check_antennas
 
 write_db $::env(LAYOUT_DIR)/5_route.odb
