@@ -144,6 +144,8 @@ to = ["u_param_copy.param_data*"]
 reason = "the shadow words are written only while no commit is pending, and the copy reads them only after the synchronized commit request"
 
 [power]
+# each partition at the power of its own whole sign-off run (commit 8c95cee), macros at 1.5 mW included
+macro_mw.ekf_partition = 29.29
 # The SoC's bumps stand every 50 um for each rail, VDD and VSS staggered by 10 um across and 25 um up,
 # placed so that each 16 um pad lies over one M9 strap of its net. Written by scripts/bump_sources.py
 # from the routed DEF.
