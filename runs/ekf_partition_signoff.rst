@@ -185,3 +185,41 @@ max clock tree path, rise (ps)                   140.5        189.5
 The clock tree path with wires lies close to the 187.0 ps mean that the top now measures on the routed
 partition, where the model without wires had been 30 ps short of it. The routed partition was not
 signed off again, and its rtl check was not run after the refresh.
+
+Third whole run, resized outline (commit 8c95cee)
+-------------------------------------------------
+
+The partition was laid out again on its resized core (``runs/outline_and_grid.rst``) with 0.24 um
+pins, and signed off whole with ``--record`` (``signoff run signoff/ekf_partition.toml -j 8
+--record``, 74 minutes beside the top's layout runs). It ended::
+
+    PASS  routing      6 of 6 items passed, 3429 s
+    PASS  drc          3 of 3 items passed, 4025 s
+    PASS  gatesim      24 of 24 items passed, 4132 s
+    OPEN  mutants      1 of 2 items passed, 4294 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  ir           2 of 2 items passed, 4388 s
+    SIGNOFF OPEN ekf_partition (not signed off): 26 passed; open: mutants
+
+==============================  ============  ============
+Figure                          676b035       8c95cee
+==============================  ============  ============
+setup slack at SS (ps)          50.0          53.4
+hold slack at FF (ps)           6.9           7.6
+clock latency (ps)              198.2         195.9
+clock skew (ps)                 28.1          26.7
+IR drop (%)                     0.35          0.36
+power (mW)                      29.3          29.3
+wire length (um)                435,150       414,160
+placed cells                    35,416        34,743
+utilization (%)                 56.0          52.8
+core area (um2)                 28,691        30,284
+line / branch coverage (%)      99.79, 99.85  99.79, 99.85
+mutants (all, control)          24, 19        25, 19
+==============================  ============  ============
+
+Every check but mutants passed, and the mutants miss stands in ``signoff/pending`` with the reasons
+of its five survivors (``tb/README.rst``). The DRC deck ran on 65 of the 325 windows, and 44,657
+markers in the 12 rules that stock blocks also break were not judged. The figures that touch the
+macros rest on their typical view and 1.5 mW each, so timing through them, power and IR are
+estimates.

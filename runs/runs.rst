@@ -121,3 +121,43 @@ macros over the core. The record of each run is named in the last column.
      - 0
      - 1002.7 x 284.6 um die
      - ``ekf_top_layout.rst``
+   * - a3fb6cb
+     - partition
+     - routed, extracted, resized core
+     - +58.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 248.1 x 125.3 um die, 53.0%
+     - ``outline_and_grid.rst``
+   * - 26fb8ae
+     - top
+     - routed, extracted; whole sign-off stopped in routing
+     - +144.0
+     - 0
+     - +12.1
+     - 0
+     - 0 (router); 2,266 markers (sign-off, first tile)
+     - 1030.3 x 290.8 um die
+     - ``outline_and_grid.rst``
+   * - 8c95cee
+     - partition
+     - whole sign-off, third run
+     - +53.4
+     -
+     - +7.6
+     - 0
+     - 0
+     - 248.1 x 125.3 um die, 52.8%
+     - ``ekf_partition_signoff.rst`` (SIGNOFF OPEN: mutants)
+   * - 088169c
+     - top
+     - routed, extracted, GDS merged
+     - +170.4
+     - 0
+     - +8.9
+     - 0
+     - 0 (router)
+     - 1030.3 x 290.8 um die
+     - ``outline_and_grid.rst``

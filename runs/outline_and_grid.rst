@@ -1,0 +1,135 @@
+Partition outline and top grid
+==============================
+
+The routed partition stood at 56.0% utilization against 53% +- 2%, and the top's own IR estimate at
+7.08% against 2.0%. Both layouts were taken again from their floorplans at commit a3fb6cb (the
+partition) and 26fb8ae (the top), on eight threads.
+
+Partition outline
+-----------------
+
+The floorplan sized the core from the scan netlist's cell area at 53%. The clock tree, port buffers
+and timing repair then added 16% to the cell area (5,231 to 6,092 um2), so the routed layout ended at
+56.0%. The core is now sized for the routed cells with that growth, as the plan allows from the
+synthesized area at RTL freeze.
+
+===========================  ===================  ===================
+Partition                    676b035              a3fb6cb
+===========================  ===================  ===================
+core                         239.3 x 119.9 um     246.0 x 123.1 um
+utilization, placed          54.1%                51.4%
+utilization, routed          56.0%                53.0%
+setup at SS, placed          +12.9                +25.5
+setup at SS, global route    -39.2 before repair  -52.3 before repair
+setup (SS, FF), routed       +40.1, +311.2        +58.6, +322.5
+hold (SS, FF), routed        +18.8, +6.8          +21.5, +8.5
+clock insertion, spread      230.5, 30.9          218.5, 24.8
+router violations            0                    0
+===========================  ===================  ===================
+
+The routed figures are the flow's own, on its extraction. The scan chains hold 2,092, 2,091, 2,091
+and 2,091 flops as before, and repair added 1,228 hold buffers.
+
+Top grid and bumps
+------------------
+
+The top drew its estimate from feed points at the nominal bump sites, which did not lie on M9 straps
+of their own net (the M9 straps of each net stand every 20 um, the bumps every 50 um). The bump array
+is now offset so that each 16 um pad covers an M9 strap of its net (VDD from x = 9 um, VSS from
+x = 19 um, both every 50 um, staggered by 25 um in y), and the sign-off configuration feeds five
+points along each strap under each pad. ``scripts/bump_sources.py`` writes those points from the
+routed DEF and fails where a pad covers no strap of its net.
+
+With the feed points on the straps, the estimate on the routed top of commit 1c9e784 showed the
+worst drop in the spine, on the rails of the output stage at the east end (24 mV on VSS) and of the
+AHB slave in the middle. Variants of the spine's M5 straps were tried on that layout with the grid
+drawn again, the partitions at 29.3 mW each and default activity elsewhere (percent of 700 mV):
+
+===========================================  ======  ======
+Spine M5 straps                              VDD     VSS
+===========================================  ======  ======
+0.12 um every 4.32 um (as routed)            1.69    3.47
+0.12 um every 2.16 um                        1.42    2.01
+0.216 um every 2.16 um                       1.29    1.73
+===========================================  ======  ======
+
+The top now has 0.216 um straps every 2.16 um. On the new outline the estimate reads 2.45% (VDD) and
+2.11% (VSS), the worst at a partition's supply node of column 1. The estimate takes each partition's
+current at one node, so it overstates that drop, and the figure that counts is sign-off's.
+
+===========================  ===================  ===================
+Top                          1c9e784              26fb8ae
+===========================  ===================  ===================
+die                          1,002.7 x 284.6 um   1,030.3 x 290.8 um
+cells (taps, fill aside)     20,703               20,754
+setup (SS, FF), final        +97.5, +337.6        +144.0, +354.1
+hold (SS, FF), final         +38.8, +10.5         +49.6, +12.1
+global route overflow        0                    0
+router violations            0                    0
+partition pins (ps)          235.6 to 242.4       250.3 to 257.4
+top core flops (ps)          416.4 to 450.5       445.8 to 466.1
+===========================  ===================  ===================
+
+The first global routes overflowed on 23,972 gcell edges, and the congestion rounds cleared them
+all. Detailed routing then took 16 minutes: after its first pass it held at 482 violations for 24
+iterations before it cleared them. Global routing found the spine's tightest area at 116% of what
+detailed routing can fill, next to the AHB slave, where the wider M5 straps take vertical tracks.
+
+First whole sign-off of the top
+-------------------------------
+
+The top's first whole run (``signoff run signoff/ekf_top.toml -j 8`` on the layout of commit
+26fb8ae) was stopped after 45 minutes, in its routing check. By then it had passed lock, size,
+design, placement, grid, electrical, parasitics, slack, corners, LVS, equivalence, crossings, macros,
+rtl, power, clocks, constrained, exceptions and sdc, and failed structure::
+
+    FAIL  structure    5 of 6 items passed, 78 s
+            fail unread_input: 22 unread inputs not listed under [[allow]] what = "unread_input":
+            ahb_addr[0], ahb_addr[1], ahb_trans[0], meas_data[109], meas_data[110] and 17 more
+
+Those inputs are unread by design (byte address bits, HTRANS[0] and the zero bits of the
+measurement word), and the configuration now lists them with their reasons. The routing check's
+first tile, the western third of the die, reported 2,266 markers, 2,260 of them one kind::
+
+    violation type: Lef58EolKeepOut
+        srcs: net:_07017_ inst:u_part1
+        bbox = (36.4800, 127.3090) - (36.4800, 127.3560) on Layer M5
+
+Every marker stood at a partition pin, 0 to 0.048 um inside the partition beyond the pin's inner
+end. The first reading was that the top's wire ended at the pin's inner end, so that its end-of-line
+keep-out on M5 (0.048 um ahead of a line end, at the corners) reached the partition's wire behind
+the pin. The pins were made 0.24 um deep (commit 8c95cee) and the partition routed again (52.8%
+utilization, setup +37.4 ps at SS and hold +9.3 ps at FF in the flow's figures). The routing check's
+first tile then gave 1,714 markers, all of them now 0.035 um beyond the 0.24 um pin ends::
+
+    violation type: Lef58EolKeepOut
+        srcs: net:_07017_ inst:u_part1
+        bbox = (36.5040, 127.1650) - (36.5040, 127.2000) on Layer M5
+
+The top's wire ends 0.048 um inside the pin, so the line end in question is the pin's own. The
+partition's wire leaves each pin on M5 and reaches 0.035 um past it to a via down to M4, and the
+abstract gives that stretch as an obstruction. The checker then sees a line end at the pin's inner
+end with another shape in its keep-out, where the flat layout has one wire. Each pin of the abstract
+is now extended over the obstruction of its own wire that overlaps it (``flow/lib/pin_ends.py``;
+428 of 506 pins), so the pin ends where the partition's wire ends, which the partition's own check
+holds clean.
+
+With the pins extended, the check's first tile still held 13 markers on M3 and 2 on M6 inside the
+top, such as::
+
+    violation type: Metal Spacing
+        srcs: net:_11584_
+        bbox = (14.9760, 139.1810) - (14.9940, 139.1890) on Layer M3
+
+The top's last routing stage repairs timing on extracted wires after the detailed route, and that
+extraction drops the small patches the router adds for minimum width and spacing. A last detailed
+route after the repair now puts them back (commit 088169c). The top then routed with no violation,
+with setup +170.4 ps at SS and hold +8.9 ps at FF (the flow's figures), 20,738 cells, partition clock
+pins at 239.1 to 246.1 ps and top core flops at 443.6 to 470.6 ps.
+
+The power check passed, but its note showed the partitions at zero power::
+
+    note: the power of ekf_partition is only what Liberty and power.macro_mw state, if anything
+
+The partition's views carry no power, so the configuration now gives each partition the 29.29 mW
+of its own whole sign-off run (commit 8c95cee).

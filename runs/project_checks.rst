@@ -1,0 +1,65 @@
+Project checks on the signed-off layouts
+========================================
+
+``make -k vt-share withdrawn-macro floorplan-check scan-check flat-timing clock-insertion
+partition-utilization channel-check scan-shift reset-x`` ran on the partition of its third whole
+sign-off (commit 8c95cee) and the top of commit 088169c. The flat checks took both netlists and the
+SS and FF extractions from the two sign-off folders, the top's from its whole run then under way.
+Every check passed.
+
+Flat timing
+-----------
+
+Both netlists are read flat, each partition's SPEF by path, with the sign-off constraints of the top.
+
+=======  ==========================  ==========================
+Mode     SS (setup, hold, ps)        FF (setup, hold, ps)
+=======  ==========================  ==========================
+func     +52.1, +35.1                +355.1, +7.5
+shift    +755.7, +35.1               +1012.8, +7.5
+=======  ==========================  ==========================
+
+The total negative slack is zero in every case. The worst setup path lies inside a partition, and
+FF hold inside a partition is +7.5 ps, against +7.6 ps in the partition's own sign-off.
+
+Clock insertion and skew
+------------------------
+
+Late arrivals at SS with the 5% derate, from the ``core_clk`` port to every flop and SRAM clock pin
+(69,952 pins)::
+
+    PASS clock insertion: 477.1 ps (limit 600 ps) at u_param_copy.param_data[21]$_DFFE_PP_/CLK of 69952 pins
+    PASS clock skew: 47.5 ps (limit 100 ps) from u_part7/u_sequencer.write_data[411]$_DFFE_PP_/CLK
+    PASS clock port_to_partition: 254.4 ps (limit 310 ps) at u_part2
+    PASS clock partition_pins: 10.7 ps (limit 20 ps) between u_part7 and u_part2
+    PASS clock partition_insertion: 217.8 ps (limit 250 ps) from the pin to u_part4/u_regfile.words[1658]$_DFF_P_/CLK
+    PASS clock partition_skew: 31.1 ps (limit 50 ps) in u_part0
+    PASS clock top_to_partition_mean: 26.3 ps (limit 30 ps) (partition mean 450.8 ps, top 449.5 to 477.1 ps)
+    PASS clock top_insertion: 477.1 ps (limit 570 ps) at u_param_copy.param_data[21]$_DFFE_PP_/CLK
+
+On estimated wires the port-to-partition figure had read 357.4 ps. On the sign-off extraction it is
+254.4 ps, where the layout flow gave 239.1 to 246.1 ps on its own extraction.
+The latest top flops lie 3.7 ps inside the 30 ps window around the partitions' mean.
+
+Floorplan, scan and the rest
+----------------------------
+
+==============================  ============================================================
+check                           result
+==============================  ============================================================
+partition utilization           52.8% routed (51.2% placed) of a 246.0 x 123.1 um core
+channels between partitions     11.07 um everywhere (limit 12 um)
+macro rows and columns          14 macros in two rows of seven, every pin edge on a channel
+partition pins                  419 of 419 signal pins on the south edge, up to M6
+routing layers                  M6 (partition) and M7 (top) in the layout scripts
+scan swap and chains            8,365 scan flops on 4 chains, 8,493 SE pins on ``scan_en``
+scan shift, partition           4 chains, 1,027 bits compared, 0 wrong, 0 unknown
+scan shift, top                 6 chains, 31,190 bits compared, 0 wrong, 0 unknown
+SLVT share                      4.7% (partition synthesis), 0.3% (top), 5.3% (placed partition)
+withdrawn macro                 none in 398 netlists, DEFs and GDS files
+four-state reset run            no unknown control output, RTL and synthesized netlists
+==============================  ============================================================
+
+The scan shift runs on the routed netlists of both sign-off folders with the kit's cell models. The
+IR split was not run here, because it reads both levels' sign-off reports and the top's was not
+finished. Its figures are in the README.
