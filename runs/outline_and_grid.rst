@@ -133,3 +133,36 @@ The power check passed, but its note showed the partitions at zero power::
 
 The partition's views carry no power, so the configuration now gives each partition the 29.29 mW
 of its own whole sign-off run (commit 8c95cee).
+
+Second whole sign-off of the top
+--------------------------------
+
+The second whole run (``signoff run signoff/ekf_top.toml -j 8 --record`` on commit 088169c, with the
+extended pins and the restored patches) passed the routing check, which had stopped the first::
+
+    PASS  routing      6 of 6 items passed, 5506 s
+    FAIL  ir           1 of 2 items passed, 3864 s
+            fail drop/VDD: 3.5171 % (at most 2), 24.6 mV at u_part2 (385.425, 226.91)
+    PASS  mutants      2 of 2 items passed, 6501 s
+
+Every other check that had finished passed as well: lock, size, structure, design, placement, grid,
+electrical, parasitics, slack, corners, equivalence, crossings, LVS, constrained, exceptions, clocks,
+sdc, rtl, macros, power, bench, coverage and gatesim. The mutants caught 26 of 30 and 20 of 20. The
+DRC deck had run on 199 of its 624 windows after 95 minutes when work on this pass stopped, so the run
+has no verdict, and its figures are not in ``runs/signoff.csv``.
+
+The drop of 3.52% now includes the partitions at 29.29 mW each. The supply nodes of the eight
+partitions read:
+
+==========================  ==========  ==========
+Partition                   VDD (mV)    VSS (mV)
+==========================  ==========  ==========
+u_part0, u_part1            12.8, 12.3  8.1, 7.8
+u_part2, u_part3            24.6, 24.1  6.0, 5.6
+u_part4, u_part5            12.7, 12.2  5.2, 5.0
+u_part6, u_part7            13.5, 12.9  8.7, 8.4
+==========================  ==========  ==========
+
+Only the second column is over the limit on VDD, while its VSS is among the lowest, so the cause lies in how
+that column's VDD straps meet the top mesh rather than in the mesh's pitch. It has not been found.
+The own estimate had shown the same column worst.

@@ -161,3 +161,13 @@ macros over the core. The record of each run is named in the last column.
      - 0 (router)
      - 1030.3 x 290.8 um die
      - ``outline_and_grid.rst``
+   * - 088169c
+     - top
+     - whole sign-off, second run (DRC unfinished, no verdict)
+     - met
+     -
+     - met
+     - 0
+     - 0 (routing check)
+     - 1030.3 x 290.8 um die
+     - ``outline_and_grid.rst`` (IR fails: VDD 3.52%)
