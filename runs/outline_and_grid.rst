@@ -163,6 +163,10 @@ u_part4, u_part5            12.7, 12.2  5.2, 5.0
 u_part6, u_part7            13.5, 12.9  8.7, 8.4
 ==========================  ==========  ==========
 
-Only the second column is over the limit on VDD, while its VSS is among the lowest, so the cause lies in how
-that column's VDD straps meet the top mesh rather than in the mesh's pitch. It has not been found.
-The own estimate had shown the same column worst.
+Only the second column is over the limit on VDD. The current file shows each partition's power
+drawn at one node at the partition's centre, joined by the partition's M6 straps to the nearest via
+stacks. The centres of ``u_part2`` and ``u_part3`` (x = 385.4 um) lie 29 um from the nearest M9
+strap under a VDD bump (354 and 414 um), while those of the other columns lie 9 to 12 um from one
+(114, 654 and 914 um). The own estimate, which also draws a partition at one node, had shown the same
+column worst. A denser M9 mesh, or bump sites that put a VDD pad near each partition's centre, has
+not been tried.
