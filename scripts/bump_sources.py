@@ -29,19 +29,25 @@ def straps(def_text, net):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", type=Path)
+    parser.add_argument("--origin", nargs=3, action="append", metavar=("NET", "X", "Y"), default=[],
+                        help="first bump of a rail in um, in place of the default")
     arguments = parser.parse_args()
+    origins = dict(ORIGIN_UM)
+    for net, x, y in arguments.origin:
+        origins[net] = (float(x), float(y))
     text = arguments.def_file.read_text()
     width, height = (int(v) / float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
                      for v in re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text).groups())
 
-    for net, (x_first, y_first) in ORIGIN_UM.items():
+    for net, (x_first, y_first) in origins.items():
+        stripes = straps(text, net)
         lines = []
         bumps = 0
         y = y_first
         while y + PAD_UM / 2 <= height:
             x = x_first
             while x + PAD_UM / 2 <= width:
-                under = [s for s in straps(text, net) if abs(s[0] - x) <= PAD_UM / 2 and s[1] <= y - PAD_UM / 2
+                under = [s for s in stripes if abs(s[0] - x) <= PAD_UM / 2 and s[1] <= y - PAD_UM / 2
                          and s[2] >= y + PAD_UM / 2]
                 if not under:
                     raise SystemExit(f"{net}: the pad at ({x}, {y}) covers no M9 stripe of its net")
