@@ -56,7 +56,7 @@ channel. The scan pins of chains 0 to 3 stand at the west and east ends of the s
 use M1 to M7, and M8 and M9 carry the supply mesh.
 
 The SoC feeds the mesh at its bump sites, one per rail every 50 um in each direction, on the M9
-straps under a 16 um pad. The M9 straps are 2 um wide, and those of each net stand every 10 um, so
+straps under a 16 um pad. The M9 straps are 1 um wide, and those of each net stand every 5 um, so
 the bump array must keep to the offsets below, which put each pad over straps of its own net. The sign-off IR figures are
 taken with exactly these bumps.
 

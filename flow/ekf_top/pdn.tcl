@@ -10,23 +10,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The mesh is M8 and M9 over the whole die. The spine's rails reach it through M5 straps, and the
 # partitions' M6 straps through via stacks under every M9 strap that crosses them. Cuts from M5 up are
 # spread to 0.114 um, because the default via arrays break the cut spacing of V6 to V8.
+# The stacks' pads on M6 and M7 may be at most 0.64 um across the layer's direction. The full
+# crossings of the M8 straps over the spine's M5 straps, and of the M9 straps over the partitions' M6
+# straps, broke that 2,025 times in sign-off's DRC, so each stack keeps five rows or columns of cuts.
 # The spine's M5 straps are 0.216 um every 2.16 um. With 0.12 um every 4.32 um the own estimate read
 # 3.5% of drop on VSS in the spine, against 1.7% with these.
-# The M9 straps are 2 um every 10 um of each pair. At 1.6 um every 20 um, the centres of the second
-# column lay 29 um from the nearest strap under a VDD bump, and VDD dropped 3.5% there.
+# The M9 straps are 1 um every 5 um of each pair, so that the narrowed stacks stand close together
+# over the partitions. At 1.6 um every 20 um, the centres of the second column lay 29 um from the
+# nearest strap under a VDD bump, and VDD dropped 3.5% there.
 define_pdn_grid -name top -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.0 -spacing 1.5 -pitch 5.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name partitions -macro -cells ekf_partition -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114 -max_columns 5
 
 pdngen
 

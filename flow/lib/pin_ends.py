@@ -105,6 +105,13 @@ def main():
                 continue
         kept.append(line)
     lines = kept
+
+    # Every signal pin is on M5, and the partition drops its own V4 cut onto the pin just inside the
+    # edge. A top via onto the pin there stood 30 nm from it, against 33 nm, so the top takes no V4
+    # inside the partition.
+    width, height = map(float, re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", "\n".join(lines), re.M).groups())
+    start = lines.index(next(line for line in lines if line.strip() == "OBS"))
+    lines[start + 1:start + 1] = ["    LAYER V4 ;", f"     RECT  0 0 {width:g} {height:g} ;"]
     open(arguments.output, "w").write("\n".join(lines) + "\n")
     print(f"{extended} of {pins} pin shapes extended over their own wire, {covered} obstructions under pins dropped")
 
