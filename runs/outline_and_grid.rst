@@ -170,3 +170,121 @@ strap under a VDD bump (354 and 414 um), while those of the other columns lie 9 
 (114, 654 and 914 um). The own estimate, which also draws a partition at one node, had shown the same
 column worst. A denser M9 mesh, or bump sites that put a VDD pad near each partition's centre, has
 not been tried.
+
+Denser M9 over the partitions
+-----------------------------
+
+The drop at a partition's supply node comes mostly from the few M9 straps near its centre and from
+the bumps that feed them. Variants were estimated in the grid solver on the top's floorplan of
+commit 088169c, with the grid drawn again, the eight partitions at 29.29 mW each, the cells of the
+spine left out, the sheet resistances that sign-off's IR report uses (M6 to M9 near 0.4 ohm a
+square), and feed points written by ``scripts/bump_sources.py`` from each variant's DEF. The base
+case read 3.49% and 1.24%, against 3.52% and 1.24% from sign-off, so the estimate tracks it. Drop in
+percent of 700 mV, and the worst partition node on VDD:
+
+==================================================  ======  ======  ==============
+Variant (M9 width and pitch of each pair)           VDD     VSS     worst VDD node
+==================================================  ======  ======  ==============
+1.6 um every 20 um, VDD bumps from x = 9 um (base)  3.49    1.24    u_part2, 24.5 mV
+same, VDD bumps from x = 39 um                      1.93    1.24    u_part4, 13.5 mV
+3.2 um every 20 um                                  3.06    0.84    u_part2, 21.4 mV
+3.2 um every 20 um, VDD bumps from x = 39 um        1.67    0.84    u_part4, 11.7 mV
+4.0 um every 20 um, VDD bumps from x = 39 um        1.59    0.70    u_part4, 11.1 mV
+1.6 um every 10 um                                  1.67    1.00    u_part4, 11.7 mV
+1.6 um every 10 um, M8 also every 10 um             2.08    0.98    u_part2, 14.6 mV
+2.0 um every 10 um                                  1.60    0.94    u_part4, 11.2 mV
+==================================================  ======  ======  ==============
+
+Straps every 10 um put a VDD strap under a pad within a few microns of every column's centre without
+moving the bump array, and 2 um straps take the rest. The wider straps at 20 um needed a new bump
+array to reach the same figure. M8 every 10 um doubled the via stacks in the spine for no gain, and
+M8 is limited to 2 um wide. The grid now has M9 straps of 2 um every 10 um (commit 9f4c16b), and
+the top was taken again from its grid stage with no router violation.
+
+A sign-off run of the power and IR checks alone on that layout (``--only power,ir``) read::
+
+    note: static, with ideal supplies: VDD at the 630 points of power.sources; VSS at the 1050 points of power.sources
+    Percentage drop  : 1.61 %     (VDD)
+    Percentage drop  : 0.93 %     (VSS)
+
+==========================  ==========  ==========  ==========  ==========
+Partition                   VDD before  VDD after   VSS before  VSS after
+==========================  ==========  ==========  ==========  ==========
+u_part0, u_part1            12.8, 12.3  9.6, 9.2    8.1, 7.8    6.3, 6.0
+u_part2, u_part3            24.6, 24.1  8.1, 3.9    6.0, 5.6    4.0, 3.7
+u_part4, u_part5            12.7, 12.2  11.3, 10.5  5.2, 5.0    4.6, 4.3
+u_part6, u_part7            13.5, 12.9  9.7, 9.1    8.7, 8.4    6.5, 6.2
+==========================  ==========  ==========  ==========  ==========
+
+Figures in mV. The worst VDD node is now ``u_part4`` at 11.3 mV (1.61%), against the top's 2.0%.
+
+Slew on the north-edge inputs
+-----------------------------
+
+The same layout failed the electrical check by less than a picosecond::
+
+    fail slew/func/SS: 2 pins over; worst input6423/A 0.3208 ns (at most 0.32), input6418/A 0.3205 ns (at most 0.32)
+
+Both are input buffers of AHB inputs (``ahb_size[2]`` and ``ahb_addr[9]``). The AHB pins are on the
+north edge above the middle channel, the channels hold no rows, and so each input runs 130 um down
+the channel from a BUFx2 driver to its buffer at the top of the spine, beside its neighbours. The
+flow's own extraction read 268 ps at ``input6423/A``, so neither placement nor repair saw a miss.
+The coupling between the parallel wires makes up the difference. The north-edge input nets now take
+a rule of double spacing on M5 to M7 before global routing (commit 6b6c0f5). The flow then read
+129 ps at the same pin, and the sign-off's electrical check alone passed, with the worst slew of the
+top at 266 ps (``_24559_/B1``). The flow's figures after the new route are setup +140.9 ps at SS and
+hold +12.3 ps at FF, 20,691 cells, with no router violation.
+
+Fourth whole sign-off of the top
+--------------------------------
+
+A third whole run, on commit 6b6c0f5, failed its IR check on the pending list alone::
+
+    fail pending/*: nothing fails under the pending row ekf_top:ir: remove the row
+
+The command reads the pending list when a run starts, and the row had been removed only after the
+power-and-IR run above. That run was stopped, and the fourth whole run (``signoff run
+signoff/ekf_top.toml -j 14 --record`` on commit 7e779a7) finished in 77 minutes with SIGNOFF FAIL.
+Every check passed but DRC and levels, the DRC deck among them finished for the first time at the top::
+
+    PASS  ir           2 of 2 items passed, 2154 s
+    PASS  mutants      2 of 2 items passed, 3080 s
+    PASS  routing      6 of 6 items passed, 4009 s
+    FAIL  drc          3 of 6 items passed, 4606 s
+            fail rule/M6.W.2: 1186 of 'Max. vertical width of M6 : 640nm' at (526.96, 154.00) in ekf_top, ...
+            fail rule/M7.W.2: 839 of 'Max. horizontal width of M7 : 640nm' at (489.00, 283.07) in ekf_top, ...
+            fail rule/V4.S.1-2-3: 6 of 'Min. spacing between V4 : 33nm' at (353.48, 163.43) in ekf_top, ...
+    OPEN  levels       0 of 1 items passed, 0 s
+
+IR read 1.61% on VDD (11.3 mV at ``u_part4``) and 0.93% on VSS. Setup slack was +146.6 ps and hold
++7.3 ps, the power 244.2 mW, and the mutants caught 26 of 30 and 20 of 20.
+
+The two width rules come from the grid's via stacks. Where a stack joins two straps that cross, the
+grid generator fills the whole crossing with cuts, so the pads on the layers between take the
+crossing's size. Over the spine the M6 pads of the M5-to-M8 stacks were 1.54 um tall, and over the
+partitions the M7 pads of the M6-to-M9 stacks were 2.0 um wide (1.6 um before the new M9 straps,
+so the rule was broken there too at commit 088169c, whose DRC never finished). Each stack now keeps
+four rows (spine) or four columns (partitions) of cuts, so that the pads are 0.37 um across.
+
+The V4 markers lie 0.05 um inside the lower edge of the upper partitions, on partition pins. Every
+signal pin of the partition is on M5, and the partition's own wire reaches each pin from M4 through a
+V4 cut just inside the edge. The abstract hides that cut, so the top's router dropped its own V4 onto
+the same pin 30 nm away. The abstract now carries a V4 obstruction over the whole partition
+(``flow/lib/pin_ends.py``), since the top needs no V4 inside it.
+
+Four columns of cuts left too little margin on VDD. Estimated as before, on the floorplan with the
+partitions alone:
+
+==================================================  ======  ======  ==============
+Variant                                             VDD     VSS     worst VDD node
+==================================================  ======  ======  ==============
+2 um every 10 um, full stacks (commit 9f4c16b)      1.60    0.94    u_part4, 11.2 mV
+2 um every 10 um, four columns of cuts              1.91    1.20    u_part4, 13.3 mV
+2 um every 10 um, five columns                      1.87    1.16    u_part4, 13.1 mV
+1.2 um every 8 um, five columns                     1.43    1.63    u_part0, 10.0 mV
+1.5 um every 5 um, five columns                     1.08    1.12    u_part0, 7.5 mV
+1 um every 5 um, five columns                       1.13    1.19    u_part0, 7.9 mV
+==================================================  ======  ======  ==============
+
+More crossings make up for fewer cuts in each. The grid now has M9 straps of 1 um every 5 um for
+each net, and stacks of five rows or columns of cuts, whose pads are 0.49 um across.

@@ -3,9 +3,10 @@ Project checks on the signed-off layouts
 
 ``make -k vt-share withdrawn-macro floorplan-check scan-check flat-timing clock-insertion
 partition-utilization channel-check scan-shift reset-x`` ran on the partition of its third whole
-sign-off (commit 8c95cee) and the top of commit 088169c. The flat checks took both netlists and the
-SS and FF extractions from the two sign-off folders, the top's from its whole run then under way.
-Every check passed.
+sign-off (commit 8c95cee) and the top of commit 6b6c0f5. The flat checks took both netlists and the
+SS and FF extractions from the two sign-off folders, the top's from its third whole run then under
+way. Every check passed. The figures of the top of commit 088169c, from its second whole run, are
+given where they differ.
 
 Flat timing
 -----------
@@ -15,8 +16,8 @@ Both netlists are read flat, each partition's SPEF by path, with the sign-off co
 =======  ==========================  ==========================
 Mode     SS (setup, hold, ps)        FF (setup, hold, ps)
 =======  ==========================  ==========================
-func     +52.1, +35.1                +355.1, +7.5
-shift    +755.7, +35.1               +1012.8, +7.5
+func     +52.1, +35.1                +340.2, +7.5
+shift    +754.9, +35.1               +1012.9, +7.5
 =======  ==========================  ==========================
 
 The total negative slack is zero in every case. The worst setup path lies inside a partition, and
@@ -28,18 +29,20 @@ Clock insertion and skew
 Late arrivals at SS with the 5% derate, from the ``core_clk`` port to every flop and SRAM clock pin
 (69,952 pins)::
 
-    PASS clock insertion: 477.1 ps (limit 600 ps) at u_param_copy.param_data[21]$_DFFE_PP_/CLK of 69952 pins
-    PASS clock skew: 47.5 ps (limit 100 ps) from u_part7/u_sequencer.write_data[411]$_DFFE_PP_/CLK
-    PASS clock port_to_partition: 254.4 ps (limit 310 ps) at u_part2
-    PASS clock partition_pins: 10.7 ps (limit 20 ps) between u_part7 and u_part2
-    PASS clock partition_insertion: 217.8 ps (limit 250 ps) from the pin to u_part4/u_regfile.words[1658]$_DFF_P_/CLK
+    PASS clock insertion: 470.6 ps (limit 600 ps) at u_part2/u_regfile.words[1658]$_DFF_P_/CLK of 69952 pins
+    PASS clock skew: 42.5 ps (limit 100 ps) from u_part7/u_sequencer.write_data[411]$_DFFE_PP_/CLK
+    PASS clock port_to_partition: 252.9 ps (limit 310 ps) at u_part2
+    PASS clock partition_pins: 10.8 ps (limit 20 ps) between u_part7 and u_part2
+    PASS clock partition_insertion: 217.7 ps (limit 250 ps) from the pin to u_part4/u_regfile.words[1658]$_DFF_P_/CLK
     PASS clock partition_skew: 31.1 ps (limit 50 ps) in u_part0
-    PASS clock top_to_partition_mean: 26.3 ps (limit 30 ps) (partition mean 450.8 ps, top 449.5 to 477.1 ps)
-    PASS clock top_insertion: 477.1 ps (limit 570 ps) at u_param_copy.param_data[21]$_DFFE_PP_/CLK
+    PASS clock top_to_partition_mean: 13.6 ps (limit 30 ps) (partition mean 449.2 ps, top 443.3 to 462.8 ps)
+    PASS clock top_insertion: 462.8 ps (limit 570 ps) at g_column[1].u_res.east_data[155]$_DFFE_PP_/CLK
+
+At commit 088169c the same run read 477.1 ps of insertion, 47.5 ps of skew, 254.4 ps from the port
+to the partitions and 26.3 ps between the top's latest flops and the partitions' mean.
 
 On estimated wires the port-to-partition figure had read 357.4 ps. On the sign-off extraction it is
-254.4 ps, where the layout flow gave 239.1 to 246.1 ps on its own extraction.
-The latest top flops lie 3.7 ps inside the 30 ps window around the partitions' mean.
+252.9 ps, where the layout flow gave 240.2 to 247.2 ps on its own extraction.
 
 Floorplan, scan and the rest
 ----------------------------
@@ -56,7 +59,7 @@ scan swap and chains            8,365 scan flops on 4 chains, 8,493 SE pins on `
 scan shift, partition           4 chains, 1,027 bits compared, 0 wrong, 0 unknown
 scan shift, top                 6 chains, 31,190 bits compared, 0 wrong, 0 unknown
 SLVT share                      4.7% (partition synthesis), 0.3% (top), 5.3% (placed partition)
-withdrawn macro                 none in 398 netlists, DEFs and GDS files
+withdrawn macro                 none in 484 netlists, DEFs and GDS files
 four-state reset run            no unknown control output, RTL and synthesized netlists
 ==============================  ============================================================
 

@@ -171,3 +171,23 @@ macros over the core. The record of each run is named in the last column.
      - 0 (routing check)
      - 1030.3 x 290.8 um die
      - ``outline_and_grid.rst`` (IR fails: VDD 3.52%)
+   * - 9f4c16b
+     - top
+     - routed with M9 straps of 2 um every 10 um, GDS merged
+     - +138.8
+     - 0
+     - +14.0
+     - 0
+     - 0 (router)
+     - 1030.3 x 290.8 um die
+     - ``outline_and_grid.rst`` (IR 1.61% and 0.93% from ``--only power,ir``; slew 320.8 ps at two AHB inputs)
+   * - 6b6c0f5
+     - top
+     - routed, north-edge inputs at double spacing, GDS merged
+     - +140.9
+     - 0
+     - +12.3
+     - 0
+     - 0 (router)
+     - 1030.3 x 290.8 um die
+     - ``outline_and_grid.rst`` (electrical passes, worst slew 266 ps)
