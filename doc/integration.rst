@@ -40,6 +40,10 @@ without the driving-cell lines, so that a driver is not counted twice at the top
    * - bank map
      - the Quinault-EKF bank map (``doc/bank_map.rst``)
 
+The abstract's signal pins are on M5 and are extended over the partition's own wire next to them.
+It obstructs V4 over the whole partition, because the partition drops its own V4 cut onto each pin
+just inside the edge, and a via of the top's router beside it breaks the cut spacing.
+
 No netlist, DEF or GDS of either level contains the withdrawn ``fakeram_256x128``, which
 ``make withdrawn-macro`` checks. The store macro ``fakeram_256x64`` has a typical timing view only,
 so every timing figure through it is an estimate.

@@ -288,3 +288,36 @@ Variant                                             VDD     VSS     worst VDD no
 
 More crossings make up for fewer cuts in each. The grid now has M9 straps of 1 um every 5 um for
 each net, and stacks of five rows or columns of cuts, whose pads are 0.49 um across.
+
+Fifth whole sign-off of the top
+-------------------------------
+
+The fifth whole run (``signoff run signoff/ekf_top.toml -j 14 --record`` on commit 3977ec2, whose
+layout is that of 48f6817) took 69 minutes and ended SIGNOFF OPEN. Every check passed, and only the
+levels check, which waits on the partition's own verdict, is open::
+
+    PASS  ir           2 of 2 items passed, 2013 s
+    PASS  mutants      2 of 2 items passed, 3058 s
+    PASS  routing      6 of 6 items passed, 3526 s
+    PASS  drc          3 of 3 items passed, 4120 s
+            note: the deck ran on 624 of the die's 3120 windows; --seed draws others
+            note: 385224 markers lie in 16 rules that stock blocks break too, and are not judged
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN ekf_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================  ==================  ==================
+Figure                        fourth run          fifth run
+============================  ==================  ==================
+commit                        7e779a7             3977ec2
+setup slack (SS)              +146.6 ps           +149.6 ps
+hold slack (FF)               +7.3 ps             +5.5 ps
+IR drop, VDD                  1.61% (u_part4)     1.16% (u_part0)
+IR drop, VSS                  0.93%               1.23% (u_part6)
+power                         244.2 mW            244.2 mW
+DRC markers judged            2,031               0
+mutants                       26 of 30, 20 of 20  26 of 30, 20 of 20
+============================  ==================  ==================
+
+The DRC deck ran on its default draw of 624 windows, a fifth of the die, and other draws were not
+run. With both levels' reports in place, ``make ir-split`` read 0.36% in the partition and 1.23% at
+the top, 1.59% in all against 3%, so the IR split leaves the pending list.

@@ -191,3 +191,33 @@ macros over the core. The record of each run is named in the last column.
      - 0 (router)
      - 1030.3 x 290.8 um die
      - ``outline_and_grid.rst`` (electrical passes, worst slew 266 ps)
+   * - 7e779a7
+     - top
+     - whole sign-off, fourth run
+     - +146.6
+     - 0
+     - +7.3
+     - 0
+     - 2,031 markers
+     - 1030.3 x 290.8 um die
+     - ``outline_and_grid.rst`` (SIGNOFF FAIL: DRC; IR 1.61%)
+   * - 48f6817
+     - top
+     - routed with narrowed via stacks, M9 of 1 um every 5 um, V4 kept out of the partitions
+     - +138.0
+     - 0
+     - +9.3
+     - 0
+     - 0 (router)
+     - 1030.3 x 290.8 um die
+     - ``outline_and_grid.rst``
+   * - 3977ec2
+     - top
+     - whole sign-off, fifth run (layout of 48f6817)
+     - +149.6
+     - 0
+     - +5.5
+     - 0
+     - 0 judged
+     - 1030.3 x 290.8 um die
+     - ``outline_and_grid.rst`` (SIGNOFF OPEN: levels; IR 1.16% and 1.23%)
