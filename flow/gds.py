@@ -7,6 +7,10 @@ tech.load(lyt)
 options = tech.load_layout_options
 config = options.lefdef_config
 config.lef_files = [os.path.abspath(path) for path in lefs.split()]
+
+# Only the listed LEFs are read. The partition's folder also holds its own abstracts, which name the
+# partition a second time.
+config.read_lef_with_def = False
 options.lefdef_config = config
 
 layout = pya.Layout()
