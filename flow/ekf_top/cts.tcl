@@ -73,9 +73,11 @@ foreach column {0 1 2 3} half [list $west $west $east $east] {
     set tap($column) [trunk_cell core_clk_column$column $half $trunk_master $column_x($column)]
 }
 
-# The wire from the clock pin and the trunk take double width and spacing, which halves their
-# resistance. Without it the partitions' clock pins came 40 ps past their 310 ps budget.
-create_ndr -name clock_trunk -width {M5 0.048 M6 0.064 M7 0.064} -spacing {M5 0.048 M6 0.064 M7 0.064}
+# The wire from the clock pin and the trunk take double spacing. On each side of the root two trunk
+# wires run side by side for 130 um, and at the default spacing the closer western pair put the
+# western partitions' clock pins up to 17.7 ps behind the eastern ones. The router draws the least
+# width on M5 to M7 under any wider rule, so the rule keeps the default width.
+create_ndr -name clock_trunk -width {M5 0.024 M6 0.032 M7 0.032} -spacing {M5 0.048 M6 0.064 M7 0.064}
 foreach inst [lrange $trunk_instances 0 4] {
     assign_ndr -ndr clock_trunk -net [[[$inst findITerm A] getNet] getName]
     assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
