@@ -22,11 +22,11 @@ ekf_top,core_area_um2,32547.8
 ekf_top,die_area_um2,299607
 ekf_top,excepted_endpoints,168
 ekf_top,exceptions,24
-ekf_top,hold_slack_ns,0.005455
+ekf_top,hold_slack_ns,0.009405
 ekf_top,max_delays_ns,3.75
 ekf_top,period_ns,1.25
 ekf_top,power_mw,244.224
-ekf_top,setup_slack_ns,0.149621
+ekf_top,setup_slack_ns,0.18045
 ekf_top,synth_cells,14466
 ekf_top,timed_endpoints,18424
 ekf_top,wire_length_um,568348
