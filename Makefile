@@ -217,10 +217,14 @@ ci:
 	bash .ci/run
 
 # whole sign-off, one level at a time, the partition first, then the project's own checks on the
-# sign-off runs' layouts
+# sign-off runs' layouts. The goal fails unless both levels end SIGNOFF PASS, since an OPEN verdict
+# ends the command with status 0.
 signoff: all
 	status=0; \
 	signoff run signoff/ekf_partition.toml || status=1; \
 	signoff run signoff/ekf_top.toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	for level in ekf_partition ekf_top; do \
+		python3 scripts/signoff_verdict.py $(BUILD)/signoff/$$level/report.json || status=1; \
+	done; \
 	exit $$status

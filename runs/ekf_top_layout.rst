@@ -90,7 +90,10 @@ carried 220 ps of internal latency. The first trunk had plain wires, and the tap
 the pins up to 352 ps, against 310 ps. The clock reached the root 151 ps after the port, and each 126 um
 leg cost 17 to 20 ps of wire besides its buffer. Inverters of the same drive in place of the buffers
 made it worse (taps at 384 ps), since their larger input loaded each leg. Double width and spacing on
-the pin's wire and the trunk brought the root to 128 ps and the pins to 297.6 to 302.5 ps.
+the pin's wire and the trunk brought the root to 128 ps and the pins to 297.6 to 302.5 ps. These were
+estimates from the rule as written; the router later drew the doubled width at the default width
+and spacing, so no routed layout had it, and from commit bd7076c the rule keeps the default width
+and doubles only the spacing (``clock_trunk.rst``).
 
 Noise cures
 -----------

@@ -221,3 +221,33 @@ macros over the core. The record of each run is named in the last column.
      - 0 judged
      - 1030.3 x 290.8 um die
      - ``outline_and_grid.rst`` (SIGNOFF OPEN: levels; IR 1.16% and 1.23%)
+   * - bd7076c
+     - top
+     - routed, clock trunk at double spacing and default width, GDS merged
+     - +169.2
+     - 0
+     - +11.2
+     - 0
+     - 0 (router)
+     - 1030.3 x 290.8 um die
+     - ``clock_trunk.rst`` (partition pins 11.6 ps apart on the sign-off extraction)
+   * - 70db9aa
+     - partition
+     - ``make signoff`` from an empty build, whole sign-off
+     - +53.4
+     -
+     - +7.6
+     - 0
+     - 0
+     - 248.1 x 125.3 um die, 52.8%
+     - ``make_signoff.rst`` (SIGNOFF OPEN: mutants)
+   * - 70db9aa
+     - top
+     - ``make signoff`` from an empty build, whole sign-off (sixth run)
+     - +180.5
+     -
+     - +9.4
+     - 0
+     - 0 judged
+     - 1030.3 x 290.8 um die
+     - ``make_signoff.rst`` (SIGNOFF OPEN: levels; IR 1.16% and 1.23%; DRC of a second draw passes)
