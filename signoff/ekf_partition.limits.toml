@@ -23,3 +23,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at 53% utilization of cells, taps and macros, sized at RTL freeze (248.1 x 125.3 um)
+[[goal]]
+figure = "die_area_um2"
+max = 31400

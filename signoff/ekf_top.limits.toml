@@ -60,3 +60,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_update_interval_cycles"
 max = 512
+
+# eight partition outlines, the spine and 12 um channels at a 7:2 aspect, sized at RTL freeze (1,030.3 x 290.8 um)
+[[goal]]
+figure = "die_area_um2"
+max = 302000
