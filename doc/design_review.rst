@@ -7,12 +7,16 @@ area and pin counts against the floorplan, timing budgets across the levels
 and corners, the clock and power plans, and the design's own hazards. Rows 1
 to 11 are the faults that review showed. Rows 12 to 14 are three further
 cases that also hold for the plan. Every fix is part of the Quinault-EKF
-specification and interface as they stand. Bench runs are runs of the
-top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
+specification and interface as they stand.
+
+Bench runs are runs of the top-level testbench (``tb/ekf_tb.sv``,
+``+test=NAME``). All twelve pass in the whole sign-off of the top at commit
+70db9aa, on the RTL and on the synthesized and routed netlists. The other
+results are also those of commit 70db9aa unless a row names another commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 32 26
+   :widths: 4 30 8 30 28
 
    * - #
      - failing case
@@ -20,17 +24,18 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - fix, or reason for none
      - covered by
    * - 1
-     - With 4-entry intakes, a full intake stops the whole spine. A frame of
-       2,048 measurements in random ID order took 196 to 222 us in a queue
-       model, mostly over the 200 us budget, while the update interval
-       still read 512 cycles.
+     - With 4-entry intakes, a full intake stops the whole spine. Frames of
+       2,048 measurements in random ID order mostly missed the 200 us
+       budget in a queue model, while the update interval still read 512
+       cycles.
      - high
-     - Intakes of 16 entries (167 to 186 us in the same model). The
-       interface states the frame time for ID order and for random order.
-     - the project's queue model ``model/queue.py``: 169.0 to 183.7 us with
-       16 entries and 195.4 to 214.6 us with 4, over 20 random orders. Bench
-       run random256, which prints its frame time (case generated, run not
-       in the tree yet).
+     - Intakes of 16 entries. The interface states the frame time for ID
+       order and for random order.
+     - The queue model (``python3 -m model.queue``, commit 6604213) gives
+       169.0 to 183.7 us with 16 entries and 195.4 to 214.6 us with 4,
+       over 20 random orders. Bench run random256 takes 19,461 cycles
+       (24.3 us) for its frame in random ID order, and workload reads an
+       update interval of 512 cycles.
    * - 2
      - The last measurement of a frame goes to ``u_part7`` and the
        start-of-frame measurement follows one cycle later with a commit
@@ -40,8 +45,8 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - medium
      - A frame marker travels in order to all eight intakes. Each partition
        stops at the marker, and the copy runs when all eight wait.
-     - bench run commit, against the model (case generated, run not in the
-       tree yet)
+     - Bench run commit, whose last measurement of a frame goes to a far
+       column just before a start of frame, passes against the model.
    * - 3
      - A fabric reset at copy word 10 leaves a mixed set or an applied
        commit. An AHB write in the first cycle after a fabric reset changes
@@ -53,9 +58,10 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
        The slave refuses shadow and COMMIT writes while a commit is pending
        or a copy runs, and during the lockout after a fabric reset. After a
        core reset nothing is accepted until a commit has been copied.
-     - bench runs copy_reset, core_reset and fabric_reset, each with an
-       access in the first cycle after the reset (all pass at commit
-       f54be0c)
+     - Bench runs copy_reset, core_reset and fabric_reset pass. The last
+       two make an access in the first cycle after the reset. The
+       project's four-state reset run (``make reset-x``) shows no unknown
+       control output on the RTL or the synthesized netlist.
    * - 4
      - A NaN parameter makes every update fault and keep its predicted
        state, which is NaN, so no track recovers once the host corrects
@@ -66,10 +72,10 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
        leaves the record invalid, an update with a prediction that is not
        finite writes the record back as read, and the other update faults
        write back the predicted values.
-     - bench run faults: NaN parameter then a corrected commit, zero and
-       negative disparity at initialization, a determinant of S that is
-       not positive, a predicted depth that is not positive (passes at
-       commit f54be0c, with causes 1 to 6 seen 3, 2, 16, 1, 4 and 2 times)
+     - Bench run faults (a NaN parameter then a corrected commit, zero and
+       negative disparity at initialization, a determinant of S and a
+       predicted depth that are not positive) passes, with causes 1 to 6
+       seen 3, 2, 16, 1, 4 and 2 times.
    * - 5
      - A 64-word register file cannot hold the fault fallback. The
        predicted state and covariance (27 words), with the inverse of S,
@@ -79,29 +85,33 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - The register file is sized from the scheduler's peak count of live
        values (about 80 words), and the scheduler fails if the peak
        exceeds the file.
-     - the scheduler's check in ``model/schedule.py``. The update peaks at
-       78 live values in the 80-word file, and with ``--words 70`` the
-       scheduler fails (78 values live at cycle 339).
+     - The scheduler's check (``python3 -m model.schedule --check``, run
+       at commit 98b037b) finds the update's peak at 78 live values in the
+       80-word file, and with ``--words 70`` it fails with 78 values live
+       at cycle 339.
    * - 6
      - The shift-mode clock entry of the limits matched every clock, so
        ``fabric_clk`` in shift mode was held to the 30 ps setup
        uncertainty of ``core_clk`` instead of its own 75 ps.
      - medium
      - The limits name ``core_clk`` and ``fabric_clk`` in each mode.
-     - the sign-off sdc check in both modes, which the early runs of both
-       levels pass (CI at commit a01fa5c). The whole run has not been made.
+     - The sign-off sdc check in both modes passes in the whole sign-off
+       of both levels.
    * - 7
      - The locked cell ceilings (48,000 for a partition, 24,000 for the
        top) are twice the planned counts, so a partition well over its
        plan still passes the size check.
      - not changed
      - Kept as ceilings, because the planned counts are estimates and
-       synthesis settings alone move a count by half. The design is held
-       to 24,000 and 12,000 instances at the first synthesis, where
-       ``FMA_COUNT`` is chosen, and the counts are tracked in ``runs/``.
-     - the first-synthesis count per unit in ``runs/first_synthesis.rst``
-       (36,488 cells at commit 4417f67, 29,139 after the clock gates and
-       the bypass change of commit fc1a5a1, against 24,000 planned)
+       synthesis settings alone move a count by half. ``FMA_COUNT`` was
+       chosen at the first synthesis as the value nearest the plan, and the
+       planned size was then corrected from the measured counts
+       (specification, section Partition).
+     - The size check of the whole sign-off passes with 27,192 cells in
+       the partition and 14,466 at the top. The first synthesis counted
+       36,488 cells at commit 4417f67 and 29,139 after the clock gates and
+       the bypass change of commit fc1a5a1, units apart (run record First
+       synthesis of the partition).
    * - 8
      - A goal on macro area cannot tell the new banking from the withdrawn
        one. Fourteen 16.72 x 42 um macros and seven 16.72 x 84 um macros
@@ -109,9 +119,9 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - medium
      - The goal is removed. A script of the project checks that no
        netlist, DEF or GDS of either level contains ``fakeram_256x128``.
-     - ``scripts/check_withdrawn_macro.py``, seen to fail on a netlist that
-       contains the withdrawn macro. It passes on the synthesized and placed
-       netlists and DEFs of both levels. No GDS is built yet.
+     - ``make withdrawn-macro``, which was seen to fail on a netlist that
+       contains the withdrawn macro, finds none in 770 netlists, DEFs and
+       GDS files of both levels.
    * - 9
      - IR counted each SRAM at 3.8 mW instead of 1.5 mW. The view charges
        1.345 pJ on every clock edge (2.15 mW at 800 MHz) and 0.13 mW of
@@ -120,17 +130,22 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - The store gates the macros' clock with the chip enable, so the
        view's share is small and the IR figures rest on the 1.5 mW per
        macro.
-     - the power and IR figures of the first full sign-off run, with the
-       macro power listed (not run yet)
+     - The power and IR checks of the whole sign-offs pass. The partition
+       reads 29.29 mW and 0.36% (commit 8c95cee, met again at 70db9aa),
+       and the top 244.2 mW with 1.16% on VDD and 1.23% on VSS, all
+       estimates. ``make ir-split`` reads 1.59% for both levels.
    * - 10
      - The insertion budget of 330 ps at the top and 250 ps in the
        partition (580 ps nominal) reads 609 ps with the 5% late derate,
        over the 600 ps cap.
      - medium
-     - Budgets are late arrivals at SS with the derate: 310 ps at the top,
+     - Budgets are late arrivals at SS with the derate, 310 ps at the top,
        250 ps in the partition, top flops at most 570 ps.
-     - the project's insertion and skew script on the flat design, with
-       the sign-off derates (not in the tree yet)
+     - ``make clock-insertion`` on the flat design with the sign-off
+       derates reads 262.3 ps to the partitions' clock pins, 11.6 ps
+       apart, at most 217.7 ps and 31.1 ps of skew inside a partition, top
+       flops 16.4 ps from the partitions' mean and at most 475.0 ps, and
+       480.0 ps with 43.3 ps of skew across the hierarchy.
    * - 11
      - A 2:1 bypass returns the right record only when the next read comes
        one cycle after the write-back. An earlier read of the same track
@@ -138,8 +153,8 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - medium
      - The write-back and the next record read are in consecutive cycles,
        the read second, and the schedule fixes both.
-     - bench run same_track, with back-to-back updates of one track in one
-       partition and no other traffic (passes at commit f54be0c)
+     - Bench run same_track, with back-to-back updates of one track in one
+       partition and no other traffic, passes.
    * - 12
      - A fabric reset between the frame marker and the parameter copy
        clears the pending commit. The core then never copies, and all
@@ -147,8 +162,9 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - high
      - Copy busy is set in the core before the first marker and held until
        the release, so the commit counts as started and completes.
-     - bench run copy_reset, with a fabric reset between the marker and
-       the copy and one during the copy (passes at commit f54be0c)
+     - Bench run copy_reset, with a fabric reset while the partitions still
+       drain and one while all of them wait, passes, and each copy
+       completes with the new set.
    * - 13
      - The asynchronous assertion of a reset synchronizer reaches the D
        inputs of synchronous-reset flops at an arbitrary time. Port flops
@@ -159,10 +175,9 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
      - Two plain flops follow the asynchronously cleared pair in each
        reset synchronizer, so the internal reset is asserted on a clock
        edge as well as released on one.
-     - the sign-off crossing check of the top (configured, not run yet,
-       since it needs the final netlist), and bench runs core_reset and
-       fabric_reset with the reset asserted in mid-traffic (pass at commit
-       f54be0c)
+     - The crossing check of the top's whole sign-off passes. Bench runs
+       core_reset and fabric_reset, with the reset asserted in mid-traffic,
+       pass.
    * - 14
      - An AHB write whose address phase the bus accepted while the slave
        was in reset was answered OKAY and lost.
@@ -174,7 +189,7 @@ top-level testbench (``tb/ekf_tb.sv``, ``+test=NAME``).
        power-up state that record stayed unknown through the first reset,
        and the project's four-state reset run showed ``ahb_readyout``
        unknown for two cycles after it.
-     - bench run ahb_reset (passes at commit f54be0c)
+     - Bench run ahb_reset passes.
 
 Simulation cannot show metastability, so the runs named in row 13 cover
 only the port states around a reset, and the structure itself rests on the

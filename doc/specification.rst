@@ -166,18 +166,28 @@ result register is free.
      - 27,400
      - 29,139
 
-The estimates exceed the planned 24,000 instances because of the deeper
-intake and the larger register file, and the first synthesis decides. The
-synthesized counts come from a run at the slow corner with every unit kept
-apart and every register kept one to one with the RTL (commit fc1a5a1, the
-reciprocal from commit 4417f67). The sequencer's count includes its
-microcode table. Every ASAP7 flop has only an inverted output, so about one
-cell in four is the inverter that restores a register's polarity. The flat
-netlist that the layout takes holds 27,206 cells.
-``FMA_COUNT`` (1 or 2) is the sizing parameter of the partition. It is set
-after the first synthesis to the value whose instance count lies nearest
-24,000, and that value becomes the parameter's default, because the top
+The synthesized counts come from a run at the slow corner with every unit
+kept apart and every register kept one to one with the RTL (commit fc1a5a1,
+the reciprocal from commit 4417f67). The sequencer's count includes its
+microcode table. The flat netlist that the layout takes is smaller, since
+logic is shared across the unit borders there.
+
+``FMA_COUNT`` (1 or 2) is the sizing parameter of the partition. It was set
+after the first synthesis to the value whose count lay nearest the planned
+24,000 cells. That is 1, with 36,488 cells against 50,610 for 2 (units
+apart, commit 4417f67), and it is the parameter's default, because the top
 instantiates the partition without an override.
+
+Even with one pipeline both levels stay over the planned 24,000 and 12,000
+cells, so the planned size is corrected to about 27,200 cells per partition
+and 14,500 at the top, not counting the store macros and the partitions
+(27,192 and 14,466 at commit 70db9aa). The planned 24,000 came before the
+design review deepened the intake to 16 entries and enlarged the register
+file to 80 words, which the unit estimates above already carry. The intake,
+store, parameter registers and sequencer then came out 29% to 115% above
+their estimates, since most of their cells are registers kept as written,
+each with an inverter that restores its polarity (every ASAP7 flop has only
+an inverted output).
 
 FMA pipeline
 ~~~~~~~~~~~~
@@ -409,7 +419,7 @@ once the core is out of reset.
 Resets
 ~~~~~~
 
-``core_rst_n`` and ``fabric_rst_n`` each pass an ``ekf_reset_sync``: two
+``core_rst_n`` and ``fabric_rst_n`` each pass an ``ekf_reset_sync``, two
 asynchronously cleared flops followed by two plain flops. The plain flops
 make the assertion synchronous as well as the release, so a flop with a
 synchronous reset does not see its reset change at an arbitrary time. All
@@ -433,69 +443,92 @@ Partition
 ~~~~~~~~~
 
 The partition is a 2:1 rectangle with its pins on the long edge that faces
-the spine (south in its own frame). Its outline follows from 53%
-utilization, counted as standard cells, taps and macros over the core area
-of the routed layout. The figures below come from the synthesized netlist at
-RTL freeze. The clock tree, port buffers and timing repair add about 16% to
-the cell area of the scan netlist, and the core is sized for that.
+the spine (south in its own frame). Its core is sized for 53% utilization,
+counted as standard cells, taps and macros over the core area of the routed
+layout. Taps take about 0.5% of the core. The clock tree, port buffers and
+timing repair add about 16% to the cell area of the scan netlist (5,231 to
+6,092 um2 in the routed layout of commit 1c9e784), so the core is sized for
+the grown cells. The figures below are those of the scan netlist at RTL
+freeze.
 
-============================================== ==============
-item                                           area
-============================================== ==============
+============================================== ==================
+item                                           size
+============================================== ==================
 fourteen macros of 16.72 x 42 um               9,831 um2
 27,192 cells of the scan netlist               5,231 um2
-the same after layout growth of 16%            6,068 um2
-core area at 53%, taps included                30,284 um2
-2:1 core                                       246.0 x 123.1 um
-outline with 1.08 um margins                   248.1 x 125.3 um
-============================================== ==============
+the same grown by 16%                          6,068 um2
+core, (6,068 + 9,831) um2 / (0.53 - 0.005)     30,284 um2
+2:1 core in 456 rows of 0.27 um                245.97 x 123.12 um
+outline with 1.08 um margins                   248.13 x 125.28 um
+============================================== ==================
 
-The fourteen macros stand in two rows of seven against the north edge. Each
-macro has its 139 signal pins on M4 along one 42 um side. Columns are
-mirrored in pairs, so the pins of two columns face one shared channel, and
-the record register and bypass of those four macros stand in that channel.
-At the foot of the lower row a channel carries the read and write data of
-its four macros, 512 wires running north to south. M3 and M5 give about 48
-vertical tracks per um, about 26 of which are usable beside the cells' pin
-access and the M5 straps, so the channel is about 20 um wide. The seventh
-column has a channel for its two macros alone, about 10 um wide. The macro
-block is then 7 x 16.72 + 3 x 20 + 10 = 187 um wide and 84 um high. The
-register file and the FMA stand between the macros and the pins, and the
-intake, parameter and result registers at the pins.
+The outline covers 31,086 um2, inside the locked goal of 31,400 um2. The
+routed layout of commit 70db9aa reads 52.8% utilization with 6,046 um2 of
+cells, so the layout grew the cells by 15.6%.
 
-The partition routes its signals on M1 to M6, and its power pins are its
-top straps on M6.
+The fourteen macros stand in two rows of seven against the north edge, with
+1 um between the rows so that the upper macros' lowest pins can be reached.
+Rows of cells keep 2 um clear of every macro. Each macro has its 139 signal
+pins on M4 along one 42 um side. Columns are mirrored in pairs, so the pins
+of two columns (four macros, 556 pins) face one shared channel, and the
+record register and bypass bits of those macros stand in it. The read and
+write data of the four macros, 512 wires, run north to south in the channel.
+M3 and M5 give about 48 vertical tracks per um, about 26 of which are usable
+beside the cells' pin access and the M5 straps, so the channel is 20 um
+wide. The seventh column faces east into the open core. The macro block is
+then 7 x 16.72 + 3 x 20 = 177 um wide and 2 x 42 + 1 = 85 um high, and it is
+centred on the core as if a fourth channel stood east of it. The register
+file and the FMA stand between the macros and the pins, and the intake,
+parameter and result registers at the pins.
+
+The 419 signal pins are on M5, 0.24 um deep, in four groups along the south
+edge in data flow order from west to east: the measurement link, the
+parameter bus with the frame handshake, the clock, reset and test pins, and
+the result link. The partition routes its signals on M1 to M6, and its power
+pins are its top straps on M6.
 
 Top
 ~~~
 
-The top is 1,030.3 x 290.8 um (7:2). Two rows of four partitions face a
-central spine, and the lower row is mirrored about the x axis so that its
-pins also face the spine. Column c (0 to 3, west to east) holds
-``u_part(2c)`` in the upper row and ``u_part(2c+1)`` in the lower row.
+The top is 1,030.32 x 290.79 um (299,607 um2, about 7:2), inside the locked
+goal of 302,000 um2. Two rows of four partitions face a central spine, and
+the lower row is mirrored about the x axis so that its pins also face the
+spine. Column c (0 to 3, west to east) holds ``u_part(2c)`` in the upper row
+and ``u_part(2c+1)`` in the lower row. Partition origins stay on a 0.432 um
+grid, a whole number of sites and of M5 tracks, so that the partitions' pins
+fall on the top's tracks.
 
-========== ============================================ ============
-direction  sum                                          size
-========== ============================================ ============
-width      4 x 248.1 + 3 x 11.1 channels + 2 x 2.2      1,030.3 um
-height     2 x 125.3 + 35.9 spine + 2 x 2.2             290.8 um
-========== ============================================ ============
+========== ================================================== ============
+direction  sum                                                size
+========== ================================================== ============
+width      2.16 + 4 x 248.13 + 3 x 11.07 channels + 2.43      1,030.32 um
+height     2.16 + 2 x 125.28 + 35.91 spine + 2.16             290.79 um
+========== ================================================== ============
+
+The east margin is 0.27 um wider than the others, because the width is
+rounded up to the grid.
 
 The top routes on M1 to M7 and over a partition only on M7, which runs north
 to south, so every east-west wire of the top runs in the spine. The spine
 carries about 420 such wires (the measurement bus with its partition number,
 the 256-bit result bus, the parameter bus, their handshakes and the
 controls). M4 and M6 give about 36 horizontal tracks per um, so at half use
-those wires need about 23 um. The column stages (about 1,100 flops each,
-mostly the two skid buffers) and the clearance to the partition pins on both
-sides take the rest of the 36 um. The channels between partitions are plain
-channels of 12 um at most. The middle one carries the AHB port, the test
-ports and the clocks from the north edge to the spine, about 100 wires.
+those wires need about 23 um. The spine is 133 rows high (35.91 um). Its
+registers are held to a band of 16 um in the middle, the input stage at the
+west end, the column stages under their partitions, the output stage at the
+east end, and the AHB slave, parameter copy and synchronizers in the middle.
+The rows above and below the band take the logic between the registers, the
+buffers that repair adds and the clock trunk. Measurements enter at the west
+end of the spine and results leave at the east end.
 
-Measurements enter at the west end of the spine and results leave at the
-east end. The column stages sit in the spine under each partition pair.
-The AHB slave and the clock root sit in the middle of the spine. M8 and M9
-carry power.
+The channels between partitions hold no rows. The middle one carries about
+100 wires from the north edge to the spine (the AHB port, the clocks, resets
+and test ports, and the scan ports of chains 4 and 5). M5 and M7 give about
+36 vertical tracks per um, so those wires need about 6 um at half use, and
+the input nets among them take double spacing against coupling. The column
+pitch is the least step of the grid that leaves at least 10.8 um between
+partitions. That is 259.2 um, which gives channels of 11.07 um under the
+12 um limit. M8 and M9 carry power.
 
 
 Clocking
@@ -528,36 +561,64 @@ on derated arrivals. The flops inside all partitions lie within 20 + 50 =
 70 ps of each other, and a top flop within 30 ps of their mean is then at
 most 100 ps from any of them.
 
-The top tree is an H-tree along the spine from the clock root. The SRAM
-inputs need 50 ps of hold in the macro's view, which is met with delay
-cells, and SRAM clocks may be advanced only within the skew budget.
-Insertion delay and skew across the hierarchy are measured by a script of
-the project on the flat design with the sign-off derates.
+The core clock enters on M7 above the middle channel and runs straight down
+it to the root buffer in the spine, between columns 1 and 2. From there the
+top tree is an H-tree along the spine. One repeater halfway and one
+half-tree buffer on each side bring the clock to a tap under each column,
+every tap 1.5 column pitches of wire from the root, and the clock pins of
+both partitions of a column hang straight on its tap. The trunk is built of
+BUFx16f, and its wires run on M6 and M7 at the default width and double
+spacing. At the default spacing the coupling of two trunk wires that run
+side by side west of the root spread the partitions' clock pins by 17.7 ps
+(run record Spacing of the top's clock trunk).
+
+The top flops hang on a second buffer beside each tap, with a tree of their
+own. Delay buffers in front of that buffer, and its size, bring the mean
+arrival at each column's flops to its partitions' clock pins plus the mean
+latency inside the routed partition. Inside the partition the tree is built
+of SLVT BUFx12f with a BUFx16f root, and the store macros stay behind their
+clock gate on the same tree as the flops. The SRAM inputs need 50 ps of hold
+in the macro's view, which is met with delay cells, and SRAM clocks may be
+advanced only within the skew budget. Insertion delay and skew across the
+hierarchy are measured by a script of the project on the flat design with
+the sign-off derates (``make clock-insertion``).
 
 ``fabric_clk`` drives only the top's fabric flops, which sit with the AHB
-slave in the middle of the spine. In shift mode both clocks run at
-100 MHz, and each domain has separate scan chains, so no chain crosses
-between the clocks.
+slave in the middle of the spine, through a tree of its own. In shift mode
+both clocks run at 100 MHz, and each domain has separate scan chains, so no
+chain crosses between the clocks.
 
 
 Power
 -----
 
-The partition grid uses M1 and M2 rails and M5 and M6 straps, and reaches the
-macros' M4 power pins through M5 straps over them. The top grid is a mesh on
-M8 and M9 that reaches the partitions' M6 straps through via stacks and
-the spine's grid below. The top is fed at the SoC's bump sites, one per
-rail every 50 um in each direction, on the M9 straps under a 16 um pad.
+The partition grid has M1 and M2 rails, M5 straps of 0.12 um every 4.32 um
+over the whole core, and M6 straps of 0.416 um every 8.64 um, which are the
+partition's supply pins. The M5 straps also cross the macros and take up
+their M4 supply pins. The top grid is a mesh over the whole die of M8 straps
+of 1.6 um every 20 um and M9 straps of 1 um every 5 um for each net. It
+reaches the spine's rails through M5 straps of 0.216 um every 2.16 um, and
+the partitions' M6 straps through via stacks under every M9 strap that
+crosses them. Each stack keeps five rows or columns of cuts, so that its
+pads on M6 and M7 stay under the 0.64 um maximum width of those layers.
+
+The top is fed at the SoC's bump sites, one per rail every 50 um in each
+direction, each with a 16 um pad on the M9 straps. The M9 straps of each net
+stand 5 um apart, so every pad covers straps of its own net.
 
 The 3% static drop allowed per rail is shared between the levels, because
-their drops add: 1.0% inside a partition and 2.0% in the top grid. Each
-macro is taken at 1.5 mW with all macros active, which is 21 mW per
+their drops add at the partitions' M6 straps. A partition gets 1.0%, since
+its straps are short and carry only its own current. At about 1.6 W/mm2 that
+budget asks for a strap pair every 4.32 um on M5 and every 8.64 um on M6.
+The top grid gets the other 2.0%, because it carries the current of the
+whole block from the bumps.
+
+Each macro is taken at 1.5 mW with all macros active, which is 21 mW per
 partition and 168 mW for the 112 macros. The macro's view charges about
-1.3 pJ on every clock edge, about 2.2 mW at 800 MHz on a free-running
-clock, and sign-off adds the 1.5 mW on top. The clock gate in the store
-stops the macros' clock outside the two accesses of a slot, so the view's
-share is small and the IR figures rest on the 1.5 mW. All IR figures are
-estimates.
+1.3 pJ on every clock edge, about 2.2 mW at 800 MHz on a free-running clock,
+and sign-off adds the 1.5 mW on top. The clock gate in the store stops the
+macros' clock outside the two accesses of a slot, so the view's share is
+small and the IR figures rest on the 1.5 mW. All IR figures are estimates.
 
 
 Timing budgets
@@ -575,38 +636,17 @@ clock          period   setup            hold             shift mode
 ``fabric_clk`` 2.5 ns   75 ps            8 ps             10 ns
 ============== ======== ================ ================ ==============
 
-The top's port budgets are those of the locked limits. The measurement
-engine abuts the bank, and object fusion sits across a channel. Port
-budgets count from the mean clock arrival at the registers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - ports
-     - input and output delay
-     - driver
-     - load
-   * - ``meas_*``
-     - 560 ps
-     - BUFx2_ASAP7_75t_R
-     - 2 fF
-   * - ``res_*``
-     - 625 ps
-     - BUFx2_ASAP7_75t_R
-     - 10 fF
-   * - ``ahb_*``
-     - 1.0 ns
-     - BUFx2_ASAP7_75t_R
-     - 5 fF
+The top's port budgets are those of the locked limits. They count from the
+mean clock arrival at the registers and are tabled with their drivers and
+loads in the integration notes (section Port timing).
 
 Each partition pin has a flop on both sides, one in the partition next to
 the pin and one in a top column stage in the spine. The longest run between
 them is from a column stage to the far end of its partition's pin edge,
-about half the partition width plus half the spine, some 115 + 18 = 133 um.
+about half the partition width plus half the spine, some 124 + 18 = 142 um.
 The cycle is split in half at the pin, so each side has 625 ps for its
 clock-to-output or setup and its part of that wire, which a buffered
-133 um wire fits with room (under 100 ps at SS, estimated). The shortest
+142 um wire fits with room (under 100 ps at SS, estimated). The shortest
 outside path is a top flop and a short wire at the fast corner, taken as
 30 ps.
 
