@@ -28,25 +28,39 @@ def flavours(path):
     return counts
 
 
+def judge(name, counts, max_pct):
+    total = sum(counts.values())
+    if not total:
+        print(f"FAIL {name}: no standard cells found")
+        return 1
+    share = 100.0 * counts["SLVT"] / total
+    verdict = "PASS" if share <= max_pct else "FAIL"
+    mix = ", ".join(f"{flavour} {counts[flavour]}" for flavour in ("RVT", "LVT", "SLVT", "SRAM") if counts[flavour])
+    print(f"{verdict} {name}: SLVT {share:.1f}% of {total} cells (limit {max_pct:g}%; {mix})")
+    return verdict == "FAIL"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--max-pct", type=float, required=True)
-    parser.add_argument("files", nargs="+")
+    parser.add_argument("--whole", metavar="NAME",
+                        help="also judge the sum of all files, each taken as often as its :COPIES suffix says")
+    parser.add_argument("files", nargs="+", metavar="FILE[:COPIES]")
     arguments = parser.parse_args()
 
     failed = 0
-    for path in arguments.files:
+    whole = Counter()
+    for argument in arguments.files:
+        path, copies = argument, 1
+        if re.fullmatch(r".+:\d+", argument):
+            path, copies = argument.rsplit(":", 1)
+            copies = int(copies)
         counts = flavours(path)
-        total = sum(counts.values())
-        if not total:
-            print(f"FAIL {path}: no standard cells found")
-            failed += 1
-            continue
-        share = 100.0 * counts["SLVT"] / total
-        verdict = "PASS" if share <= arguments.max_pct else "FAIL"
-        failed += verdict == "FAIL"
-        mix = ", ".join(f"{name} {counts[name]}" for name in ("RVT", "LVT", "SLVT", "SRAM") if counts[name])
-        print(f"{verdict} {path}: SLVT {share:.1f}% of {total} cells (limit {arguments.max_pct:g}%; {mix})")
+        failed += judge(path, counts, arguments.max_pct)
+        for name, count in counts.items():
+            whole[name] += copies * count
+    if arguments.whole:
+        failed += judge(arguments.whole, whole, arguments.max_pct)
     sys.exit(1 if failed else 0)
 
 
