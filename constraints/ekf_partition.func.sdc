@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # functional mode
-set_case_analysis 0 [get_ports scan_en]   ;# flops take their functional data and clock gates follow their enables
-set_case_analysis 0 [get_ports test_mode] ;# test logic is idle in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -13,7 +13,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the store macros have a typical view only
+# The store macros take a wider derate because they have a typical view only.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
@@ -21,7 +21,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_load 5 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
-# port budgets from the spine, every partition pin registered on both sides
+# budgets for pins registered on both sides
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival core_clk]
 set clocked_inputs [delete_from_list [all_inputs] [get_ports core_clk]]

@@ -9,8 +9,8 @@ set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # functional mode
-set_case_analysis 0 [get_ports scan_en]   ;# flops take their functional data and clock gates follow their enables
-set_case_analysis 0 [get_ports test_mode] ;# test logic is idle in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -18,7 +18,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the store macros have a typical view only
+# The store macros take a wider derate because they have a typical view only.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
@@ -59,7 +59,7 @@ set_input_delay {*}$fabric_arrival -min 0 $ahb_inputs
 set_output_delay {*}$fabric_arrival -max 1000 [get_ports {ahb_readyout ahb_resp ahb_rdata*}]
 set_output_delay {*}$fabric_arrival -min 0 [get_ports {ahb_readyout ahb_resp ahb_rdata*}]
 
-# chains 0 to 4 shift on the core clock and chain 5 on the fabric clock
+# scan ports by shift clock
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay {*}$core_arrival -max 625 $core_scan_in
@@ -72,28 +72,28 @@ set_output_delay {*}$fabric_arrival -max 625 [get_ports {scan_out[5]}]
 set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[5]}]
 
 # asynchronous resets
-# Either reset may be asserted at any time and is released through its own reset synchronizer,
-# so it has no input delay. The bound keeps the wire to the synchronizer within one period.
+# Each reset wire is bounded to one period instead of taking an input delay, because either reset
+# can be asserted at any time and is released through a reset synchronizer.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports fabric_rst_n]
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # commit request, fabric to core
-# The pending flag is a level that the two-flop synchronizer samples at any phase. The bound keeps
-# its wire within one core period.
+# The pending flag's wire is bounded to one core period with no hold check, because the two-flop
+# synchronizer samples this level at any phase.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_pins {u_commit_sync.stage1*/D}]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins {u_commit_sync.stage1*/D}]
 
 # status flags and commit acknowledge, core to fabric
-# Each flag is a level that the two-flop synchronizer samples at any phase. The bound keeps the five
-# wires within one core period, so that they arrive together.
+# The five flag wires are bounded to one core period so that they arrive together. Hold is not
+# checked because the two-flop synchronizer samples each level at any phase.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_status_sync.stage1*/D}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_status_sync.stage1*/D}]
 
 # shadow words, fabric to core
-# The slave refuses writes to the shadow words while a commit is pending, and the copy reads them only
-# after the synchronized request, so they are stable when they are captured. The bound keeps the
-# copy's data within one core period.
+# The copy's data is bounded to one core period with no hold check. The slave refuses writes to the
+# shadow words while a commit is pending and the copy reads them only after the synchronized request,
+# so they are stable when captured.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_pins {u_param_copy.param_data*/D}]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins {u_param_copy.param_data*/D}]

@@ -8,7 +8,7 @@ options = tech.load_layout_options
 config = options.lefdef_config
 config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 
-# Only the listed LEFs are read. The partition's folder also holds its own abstracts, which name the
+# Only the listed LEFs are read, because the partition's folder also holds abstracts that define the
 # partition a second time.
 config.read_lef_with_def = False
 options.lefdef_config = config
@@ -17,7 +17,7 @@ layout = pya.Layout()
 layout.read(design, options)
 top = layout.top_cell()
 
-# cells drawn from their LEF are emptied and then filled from the kit's GDS
+# replace LEF views with the kit's GDS
 library_cells = set(black_boxes.split())
 for path in cell_gds.split():
     library = pya.Layout()
@@ -29,7 +29,7 @@ for cell in masters:
 for path in cell_gds.split():
     layout.read(path)
 
-# the library's unused cells are dropped, so that the design is the only top cell
+# keep the design as the only top cell
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.delete_cell_rec(cell.cell_index())

@@ -6,7 +6,7 @@ from pathlib import Path
 
 PAD_UM = 16.0
 PITCH_UM = 50.0
-# first bump of each rail, chosen so that every pad covers an M9 strap of its own net
+# The first bumps are placed so that every pad covers an M9 strap of its net.
 ORIGIN_UM = {"VDD": (9.0, 17.0), "VSS": (19.0, 42.0)}
 POINTS_ALONG = 5
 

@@ -14,7 +14,7 @@ TARGETS = {
     "macro": "fakeram_256x64",
     "macro_rows": 2,
     "macros_per_row": 7,
-    # plan: about 20 um of channel for the pins of four macros, less 5%
+    # the 20 um pin channel less 5%
     "pin_channel_um": 19.0,
     "pin_edge": "south",
     "signal_top_layer": {"ekf_partition": "M6", "ekf_top": "M7"},
@@ -26,8 +26,7 @@ TARGETS = {
     "scan_enable": "scan_en",
 }
 
-# flops that have a scan twin and so must have been swapped; the asynchronously cleared
-# DFFASRHQN has none and stays plain
+# Flops with a scan twin must have been swapped. The asynchronously cleared DFFASRHQN has none.
 PLAIN_FLOP = re.compile(r"^DFF[HL]QN?x\d_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICGx\d\w*_ASAP7_75t_")
@@ -128,7 +127,7 @@ def check_utilization(design, sizes, report):
 
 
 def check_floorplan(design, sizes, flow, report):
-    # utilization of standard cells, taps and macros over the core
+    # core utilization
     left, right = check_utilization(design, sizes, report)
 
     # macro rows and mirrored column pairs
@@ -177,7 +176,7 @@ def check_floorplan(design, sizes, flow, report):
                 f"{len(design.pins) - len(wrong_edge)} of {len(design.pins)} signal pins on the {TARGETS['pin_edge']} edge"
                 + (f"; off it: {', '.join(wrong_edge[:5])}" if wrong_edge else ""))
 
-    # signal layers, of the pins and of the flow's settings
+    # pin and routing layers
     limit = TARGETS["signal_top_layer"]["ekf_partition"]
     high = [name for name, layer, _ in design.pins if layer is None or int(layer[1:]) > int(limit[1:])]
     report.item("pin_layers", not high, f"signal pins up to {limit}" + (f"; above it: {', '.join(high[:5])}" if high else ""))
@@ -225,7 +224,7 @@ def check_scan(design, report):
     report.item("scan_swap", bool(scan) and not plain,
                 f"{len(scan)} scan flops, {len(plain)} plain flops left" + (f": {', '.join(plain[:5])}" if plain else ""))
 
-    # every scan enable, flop or clock gate, reached from scan_en through buffers and inverter pairs
+    # scan enables traced back to scan_en
     def source(net):
         inverted = False
         for _ in range(64):
@@ -248,7 +247,7 @@ def check_scan(design, report):
                 f"{len(enables) - len(stray)} of {len(enables)} SE pins driven from {TARGETS['scan_enable']}"
                 + (f"; not: {', '.join(stray[:5])}" if stray else ""))
 
-    # chains from scan_in[k] to scan_out[k], through flops and buffers or inverters
+    # chains traced from scan_out back to scan_in
     chains, on_chain, faults = 0, set(), []
     for index in range(TARGETS["scan_chains"]):
         net, length = nets_of.get(("PIN", f"scan_out[{index}]")), 0

@@ -24,8 +24,8 @@ proc leaf_loads {net_name} {
     return $loads
 }
 
-# A level whose clock pin still feeds its registers directly has no tree, and its latencies would
-# only measure one long wire.
+# A level whose clock pin still feeds its registers directly fails, because its latencies would only
+# measure one long wire.
 set bare {}
 foreach net [concat core_clk [lmap partition $partitions {string cat $partition /core_clk}]] {
     set count [llength [leaf_loads $net]]
@@ -38,7 +38,7 @@ if {[llength $bare]} {
     exit 1
 }
 
-# late arrivals at every flop and SRAM clock pin
+# late arrivals at every flop and store macro
 set arrivals {}
 set unknown {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
@@ -77,8 +77,8 @@ judge insertion [lindex $latest 0] [dict get $limits insertion] "at [lindex $lat
 judge skew [expr {[lindex $latest 0] - [lindex $earliest 0]}] [dict get $limits skew] "from [lindex $earliest 1]"
 
 # partitions from their clock pins
-# A hierarchical pin has no arrival of its own, so each partition's pin is timed at the earliest cell
-# on the clock net inside it.
+# Each partition's pin is timed at the earliest cell on the clock net inside it, because a
+# hierarchical pin has no arrival.
 set pin_arrivals {}
 set partition_sinks {}
 set worst_insertion {0 {}}

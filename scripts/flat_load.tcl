@@ -7,7 +7,7 @@ read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design ekf_top
 
-# parasitics, one partition file for every copy
+# parasitics, one partition SPEF for every copy
 set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == ekf_partition" *] {get_full_name $cell}]]
 if {[llength $partitions] != 8} {
     puts "FAIL: [llength $partitions] partition instances linked, 8 expected"

@@ -7,18 +7,18 @@ read_db $::env(CHECK_ODB)
 read_sdc $::env(CHECK_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# The platform leaves M8 and M9 without resistance, which stops the grid analysis. These are the
-# values of the kit's extraction rules.
+# M8 and M9 take the values of the kit's extraction rules, because the platform leaves them without
+# resistance, which stops the grid analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 estimate_parasitics -placement
 
-# every store macro at the specification's 1.5 mW, all active
+# store macros, all active
 foreach macro [get_cells -filter "ref_name == fakeram_256x64" *] {
     set_pdnsim_inst_power -inst [get_full_name $macro] -power [expr {$::env(MACRO_MW) * 1e-3}]
 }
 
-# at the top, each partition draws what its own estimate found
+# partition power at the top
 if {[info exists ::env(BLOCK_POWER_W)]} {
     foreach partition [get_cells -filter "ref_name == ekf_partition" *] {
         set_pdnsim_inst_power -inst [get_full_name $partition] -power $::env(BLOCK_POWER_W)

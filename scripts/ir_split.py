@@ -6,7 +6,7 @@ import sys
 import tomllib
 from pathlib import Path
 
-# the 3% static drop of the specification, shared between the levels
+# static drop limits by level and in total
 LIMITS = {"ekf_partition": 1.0, "ekf_top": 2.0}
 TOTAL_PCT = 3.0
 

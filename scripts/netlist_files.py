@@ -17,7 +17,7 @@ def cell_models(kit, out):
     for suffix in VT_SUFFIXES:
         for path in sources:
             text = path.read_text()
-            # the primitives are shared by all three sets, so the copies leave them out
+            # The copies leave out the primitives, which all three sets share.
             text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.M | re.S)
             text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", text)
             copy = out / path.name.replace("_RVT_", f"_{suffix}VT_")

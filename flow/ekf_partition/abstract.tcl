@@ -8,19 +8,18 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 set view $::env(LAYOUT_DIR)/ekf_partition
 
-# The timer sees the extracted wires only once they are read back from the SPEF. A model written
-# straight after the extraction holds no wire delay (clock to res_valid 222 ps against 317 ps at SS).
+# The SPEF is read back because the timer sees extracted wires only from there. Without it the model
+# held no wire delay (clock to res_valid 222 ps against 317 ps at SS).
 write_spef ${view}_$corner.spef
 read_spef ${view}_$corner.spef
 
-# one corner to a session, so that no arc of the fast view takes the slow corner's delays
+# One corner per session keeps the slow corner's delays out of the fast view.
 write_timing_model -library_name ekf_partition_$corner ${view}_$corner.lib
 
 if {$corner eq "SS"} {
-    # Shapes are not grown, and only those within 3 um of the edge are kept. The default merged the
-    # partition's wires near its pins into M5 and M6 obstructions over the pins, which the top's router
-    # could not reach.
-    # The pins are then extended over their own wires in the obstruction (flow/lib/pin_ends.py).
+    # Shapes are not grown and only those near the edge are kept, because the default merged the wires
+    # near the pins into M5 and M6 obstructions that the top's router could not get past.
+    # flow/lib/pin_ends.py then extends the pins over their wires.
     write_abstract_lef -bloat_factor 0 -edge_detail 3 ${view}_abstract.lef
     write_sdc $view.sdc
 }

@@ -6,26 +6,25 @@ read_sdc $::env(LAYOUT_DIR)/flow.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M6
 
-# The platform prices clock wires at the M2 and M3 values, over twice what the tree sees on M5.
+# Clock wires are priced at M5. The platform's M2 and M3 values are over twice what the tree sees.
 set_wire_rc -clock -layer M5
 
-# The store macros stay on their clock gate while the tree is built. Taken off it and hung back
-# afterwards, with a tree of their own behind the gate, they arrived 310 to 319 ps against 237 to 279 ps
-# at the flops, because the gate spans the whole store. Left on, the gated branch is balanced with the
-# other 127 gates. SLVT buffers keep the latest flop under the 250 ps budget, which LVT missed by 16 ps.
+# SLVT buffers keep the latest flop under the 250 ps budget, which LVT missed by 16 ps. The store
+# macros stay on their clock gate, to be balanced with the other 127 gates. A tree of their own behind
+# the gate made them arrive at 310 to 319 ps against 237 to 279 ps at the flops.
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL -max_skew 30 \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40
 report_cts
 
-# port budgets count from the built tree once clock_tree_built is set
+# Port budgets count from the built tree once clock_tree_built is set.
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_DIR)/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # timing repair at both corners
-# The 10 ps of hold margin covers the difference that flat timing at the top sees inside a block. The
-# macros' own 50 ps hold requirement is in their view.
+# The hold margin covers the difference that flat timing at the top sees inside a block. The macros'
+# 50 ps hold requirement is already in their view.
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -24,10 +24,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Taps at the kit's 25 um with end caps on every row piece take about 0.5% of the core, which is
-# counted into the 53% so that cells, taps and macros reach it together. The clock tree, port buffers
-# and timing repair add about 16% to the cell area of the scan netlist (5,231 to 6,092 um2 in the
-# routed layout of commit 1c9e784), so the core is sized for the routed cells.
+# Taps and end caps count toward the utilization with the cells and macros. The core is sized for
+# the routed cells, because the clock tree, port buffers and timing repair grew the scan netlist's
+# cell area from 5,231 to 6,092 um2 (routed layout of commit 1c9e784).
 set utilization 0.53
 set tap_share 0.005
 set layout_growth 1.16
@@ -49,18 +48,17 @@ source $kit/openRoad/make_tracks.tcl
 source $platform/setRC.tcl
 
 # store macros
-# Column j holds banks 2j (lower row) and 2j+1 (upper row), the two halves of the withdrawn 128-bit
-# macro j, so record bits rise from west to east. Columns face each other in pairs across a 20 um
-# channel, which carries the 556 signal pins of four macros on about 970 vertical tracks of M3 and M5
-# and holds their record register bits. Column 6 faces east into the open core.
+# Column j holds banks 2j below and 2j+1 above, the two halves of the withdrawn 128-bit macro j, so
+# record bits rise from west to east. Columns face each other in pairs across a channel that carries
+# the 556 signal pins of four macros on about 970 vertical M3 and M5 tracks, along with their record
+# register bits. Column 6 faces east into the open core.
 set macro_width 16.72
 set macro_height 42.0
 set channel 20.0
 set pin_pitch 0.048
 
-# The lowest and highest pins of a macro stand 0.05 um from its edge, so abutting rows left the router
-# no legal way into the upper row's rd_out[0] past the lower row's obstruction. A gap of about 1 um
-# between the rows gives those pins room.
+# A gap between the macro rows lets the router reach the upper row's rd_out[0]. The end pins stand
+# 0.05 um from the macro edge, and abutting rows left no legal way past the lower row's obstruction.
 set row_gap 1.0
 set banks {}
 foreach inst [$block getInsts] {
@@ -90,12 +88,12 @@ foreach entry [lsort -integer -index 0 $banks] {
 }
 
 # taps
-# The halo keeps rows 2 um clear of the macros for pin access. Every row piece left beside a macro is
-# at least 16 um wide, so each gets its taps.
+# The halo keeps rows clear of the macros for pin access. Every row piece beside a macro is at least
+# 16 um wide and gets its taps.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 2 -halo_width_y 2
 
-# pins on the south edge, in data flow order from west to east
+# south edge pins in data flow order
 set edge_start 2.0
 set edge_end [expr {$core_width + 2 * $margin - 2.0}]
 set edge_length [expr {$edge_end - $edge_start}]
@@ -113,9 +111,10 @@ foreach {from to patterns} $pin_groups {
     set region [format "bottom:%.3f-%.3f" [expr {$edge_start + $from * $edge_length}] [expr {$edge_start + $to * $edge_length}]]
     set_io_pin_constraint -pin_names $names -region $region
 }
-# Pins reach 0.24 um into the block. At the 0.084 um default, a top wire that ends at a pin's access
-# point had the end-of-line keep-out of M5 reach past the pin into the wire behind it, which the
-# abstract gives as an obstruction, so sign-off's routing check marked every partition pin.
+
+# Pins are longer than the 0.084 um default, at which the M5 end-of-line keep-out of a top wire ending
+# at a pin reached into the wire behind it. The abstract gives that wire as an obstruction, and
+# sign-off's routing check marked every partition pin.
 set_pin_length -hor_length 0.24 -ver_length 0.24
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 

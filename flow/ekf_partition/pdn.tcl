@@ -6,9 +6,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, M5 straps over the whole core including the macros, and M6 straps that are the
-# partition's supply pins, joined from above by the top's via stacks. At about 1.6 W/mm2 the 1.0% drop
-# budget of the partition asks for a strap pair every 4.32 um on M5 and every 8.64 um on M6.
+# The M6 straps are the partition's supply pins, joined from above by the top's via stacks. The strap
+# pitches meet the partition's 1.0% drop budget at about 1.6 W/mm2.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -18,7 +17,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# store macros, their M4 supply pins taken up by the M5 straps that cross them
+# The store macros' M4 supply pins are taken up by the M5 straps that cross them.
 define_pdn_grid -name store -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_connect -grid store -layers {M4 M5}
 

@@ -12,12 +12,12 @@ write_db $::env(LAYOUT_DIR)/3_1_global.odb
 # scan chains by location
 stitch_scan_chains 4 {*.stage1*}
 
-# Every switching port gets its own buffer, which sign-off asks for. Hold repair gave most inputs one
-# already, but frame_go, param_valid and scan_in[0] went straight into their flops.
+# Every switching port is buffered, because sign-off asks for it and hold repair left frame_go,
+# param_valid and scan_in[0] going straight into their flops.
 buffer_ports -inputs -outputs
 
 # scan_en is left free in the flow's constraints, so its net is buffered like any other and the shift
-# paths through SI get their hold repair later
+# paths through SI get hold repair later.
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -19,7 +19,7 @@ foreach corner $corners {
     report_check_types -scenes $corner -max_delay
 }
 
-# A clock missed by more than 5% at global route is not worth a detailed route.
+# stop early on a large setup miss
 set setup_slack [sta::worst_slack_cmd max]
 if {$setup_slack < -62.5} {
     error "setup slack [sta::format_time $setup_slack 1] ps at global route, over 5% of the period"

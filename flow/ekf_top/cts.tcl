@@ -36,10 +36,10 @@ foreach number {0 1 2 3 4 5 6 7} {
 }
 
 # core clock trunk
-# The trunk is an H-tree along the spine, from the root between columns 1 and 2 to one tap under
-# each column: one repeater halfway to each half-tree buffer, which drives the taps of its two
-# columns. Every tap is 1.5 column pitches of wire from the root. The trunk runs in the free rows
-# below the register band, because the register regions admit no other cell.
+# The trunk is an H-tree along the spine from a root between columns 1 and 2, with a repeater halfway
+# to each half-tree buffer, which drives the taps of its two columns. Every tap is 1.5 column pitches
+# of wire from the root. The trunk runs in the free rows below the register band, because the
+# register regions admit no other cell.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk_y [expr {(($spine_low + 4 * $dbu) / $row_height) * $row_height}]
 set trunk_instances {}
@@ -119,14 +119,14 @@ foreach column {0 1 2 3} {
 }
 global_connect
 
-# trees of the top flops and of the fabric clock
+# top flop and fabric clock trees
 clock_tree_synthesis -clk_nets [concat [lmap column {0 1 2 3} {$flop_tap($column) getName}] fabric_clk] \
     -max_skew 20
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# delay of the top flops
+# top flop delay
 # Delay buffers go in front of each column's flop buffer while each brings the mean arrival at its
 # flops nearer to its partitions' pins plus their internal latency. A buffer that overshoots is
 # taken back.
@@ -160,7 +160,7 @@ foreach column {0 1 2 3} {
         break
     }
 
-    # The flop buffer's own size then trims what is left, in steps finer than a delay buffer.
+    # Resizing the flop buffer trims the rest in steps finer than a delay buffer.
     set flop_buffer [$block findInst core_clk_flops$column]
     set output [get_pins core_clk_flops$column/Y]
     set output_offset [expr {[late_arrival $input core_clk] + $offset - [late_arrival $output core_clk]}]
@@ -188,7 +188,7 @@ estimate_parasitics -placement
 report_clock_budget tree
 write_db $::env(LAYOUT_DIR)/4_1_tree.odb
 
-# The trunk, the taps and the delay chains stay as built through repair and routing.
+# freeze the trunk, taps and delay chains
 foreach name [concat [lmap inst $trunk_instances {$inst getName}] [lmap cell [get_cells -quiet core_clk_delay*] {get_full_name $cell}]] {
     set_dont_touch [get_cells $name]
     set_dont_touch [get_nets -of_objects [get_pins $name/A]]

@@ -12,8 +12,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # fill
-# The spine's rows are mostly empty, and the kit's plain fillers alone took almost a million
-# instances, so the wide decap cells go first.
+# Wide decaps go first, because the spine's rows are mostly empty and plain fillers alone took
+# almost a million instances.
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
     FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
@@ -26,7 +26,7 @@ write_verilog $::env(LAYOUT_DIR)/final.v
 trace_chain 4 $::env(LAYOUT_DIR)/scan_chain4.txt
 trace_chain 5 $::env(LAYOUT_DIR)/scan_chain5.txt
 
-# timing on extracted wires, the functional constraints as signed off
+# extracted timing in functional mode
 read_sdc constraints/ekf_top.func.sdc
 set_propagated_clock [all_clocks]
 layout_hook_extract $platform/rcx_patterns.rules

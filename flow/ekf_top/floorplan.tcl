@@ -11,9 +11,9 @@ swap_scan_flops scan_en
 read_sdc constraints/ekf_top.func.sdc
 
 # die from the partition's size
-# Partition origins stay on a 0.432 um grid, a whole number of sites and of M5 tracks, so that the
-# partitions' pins fall on the top's tracks. Channels between partitions are the least step of that
-# grid above 10.8 um, under the 12 um limit, and the spine is 36 um.
+# Partition origins stay on a grid of whole sites and M5 tracks, so that the partitions' pins fall on
+# the top's tracks. Channels are rounded up to that grid from 10.8 um, which keeps them under the
+# 12 um limit.
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 set partition_master [$db findMaster ekf_partition]
@@ -65,11 +65,9 @@ foreach entry [lsort -integer -index 0 $partitions] {
 }
 
 # placement regions in the spine
-# Each group of registers is held to its stretch of the spine: the input stage at the west end, the
-# column stages under their partitions, the output stage at the east end, and the register interface,
-# parameter copy and synchronizers in the middle. A region closes its rows to every other cell, so the
-# regions take only the middle 16 um of the spine's height. The bands above and below stay free for
-# the logic between the registers and for the buffers that repair and the clock tree add later.
+# Each register group is held to its stretch of the spine. A region closes its rows to every other
+# cell, so the regions take only the middle of the spine's height and leave the bands above and below
+# for the logic between the registers and for the buffers that repair and the clock tree add later.
 set middle [expr {$die_width / 2.0}]
 set column_starts {}
 for {set column 0} {$column < 4} {incr column} {
@@ -116,10 +114,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
     -halo_width_x 12 -halo_width_y 2
 
 # pins
-# Measurements enter on the west end of the spine and results leave on its east end, both on M4 and
-# M6. Chains 0 to 3 enter u_part0 and leave u_part7 with no top flop on the way, so their scan pins
-# stand at those ends too. The register interface, clocks, resets, test ports and the top's own
-# chains are on the north edge above the middle channel, on M5 and M7.
+# Chains 0 to 3 enter u_part0 and leave u_part7 with no top flop on the way, so their scan pins stand
+# at the spine's ends with the data links.
 set spine_edge [format "%.3f-%.3f" [expr {$spine_y + 1.0}] [expr {$spine_y + $spine - 1.0}]]
 set north_edge [format "%.3f-%.3f" [expr {$middle - 25.0}] [expr {$middle + 25.0}]]
 set pin_sides [list \

@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 # The top's tap drives the clock pin, in place of the port driver of the partition's constraints.
 set_driving_cell -lib_cell BUFx16f_ASAP7_75t_SL -pin Y [get_ports core_clk]
 
-# mean late arrival at the partition's clock sinks, flops and macros alike
+# mean late arrival at the clock sinks
 set arrivals {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set late [late_arrival $pin core_clk]

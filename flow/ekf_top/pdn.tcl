@@ -7,17 +7,13 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The mesh is M8 and M9 over the whole die. The spine's rails reach it through M5 straps, and the
-# partitions' M6 straps through via stacks under every M9 strap that crosses them. Cuts from M5 up are
-# spread to 0.114 um, because the default via arrays break the cut spacing of V6 to V8.
-# The stacks' pads on M6 and M7 may be at most 0.64 um across the layer's direction. The full
-# crossings of the M8 straps over the spine's M5 straps, and of the M9 straps over the partitions' M6
-# straps, broke that 2,025 times in sign-off's DRC, so each stack keeps five rows or columns of cuts.
-# The spine's M5 straps are 0.216 um every 2.16 um. With 0.12 um every 4.32 um the own estimate read
-# 3.5% of drop on VSS in the spine, against 1.7% with these.
-# The M9 straps are 1 um every 5 um of each pair, so that the narrowed stacks stand close together
-# over the partitions. At 1.6 um every 20 um, the centres of the second column lay 29 um from the
-# nearest strap under a VDD bump, and VDD dropped 3.5% there.
+# Cuts from M5 up are spread, because the default via arrays break the cut spacing of V6 to V8.
+# Each stack is limited in rows or columns of cuts, because its pads on M6 and M7 may be at most
+# 0.64 um across the layer's direction, which full strap crossings broke 2,025 times in sign-off's DRC.
+# The spine's M5 straps are dense, because 0.12 um every 4.32 um gave 3.5% of drop on VSS in the
+# spine against 1.7% now. The M9 straps are narrow and dense so that the narrowed stacks stand close
+# together over the partitions. At 1.6 um every 20 um, the centres of the second column lay 29 um
+# from the nearest strap under a VDD bump, and VDD dropped 3.5% there.
 define_pdn_grid -name top -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins

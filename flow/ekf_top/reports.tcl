@@ -1,5 +1,3 @@
-# Latencies are late arrivals at SS with the derates of the SDC. A partition's flops are counted at
-# its clock pin plus its internal latency.
 proc late_arrival {pin clock} {
     with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
     if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
@@ -8,9 +6,8 @@ proc late_arrival {pin clock} {
     return $late
 }
 
-# The partitions' internal latency is the mean late arrival at their clock sinks, measured on the
-# routed partition. The timing view's clock tree path gave 149 ps with the late derate, and flat
-# timing 191 ps, which left the top flops 46 ps early.
+# The internal latency is measured on the routed partition, because the timing view's clock path gave
+# 149 ps with the late derate against 191 ps in flat timing and left the top flops 46 ps early.
 proc partition_latency {} {
     set record [open $::env(LAYOUT_DIR)/partition_latency.txt]
     set latency [string trim [read $record]]

@@ -13,7 +13,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 detailed_route -output_drc $::env(LAYOUT_DIR)/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # repair on extracted wires
-# Hold at FF lost up to 17 ps from global to detailed routes, so routed repair keeps 5 ps in hand.
+# Routed repair keeps a hold margin, as FF hold lost up to 17 ps from global to detailed routes.
 layout_hook_routed_repair 5 $platform/rcx_patterns.rules $::env(LAYOUT_DIR)/5_3_repair_drc.rpt
 report_slacks "routed repair"
 

@@ -1,7 +1,3 @@
-# Chains 4 and 5 take the top's scan flops of one clock each. A chain leaves the middle of the spine
-# westwards along the upper half of the register band, comes back east along the lower half and
-# returns west along the upper half, so that both ends stay next to the scan pins above the middle
-# channel. Along each stretch the flops are taken in 2 um slices, up and down in turn.
 proc stitch_chain {chain clock_port order_file} {
     set block [ord::get_db_block]
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -16,6 +12,9 @@ proc stitch_chain {chain clock_port order_file} {
     set rows_y [lsort -integer $rows_y]
     set middle_y [expr {([lindex $rows_y 7] + [lindex $rows_y 8]) / 2.0}]
 
+    # The chain leaves the middle westwards along the upper half of the register band, comes back east
+    # along the lower half and returns west along the upper half, so that both ends stay next to the
+    # scan pins above the middle channel. Each stretch takes its flops in slices, up and down in turn.
     set clock_net [[$block findBTerm $clock_port] getNet]
     set flops {}
     foreach iterm [$clock_net getITerms] {
@@ -49,7 +48,8 @@ proc stitch_chain {chain clock_port order_file} {
         error "chain $chain: [llength $flops] scan flops on $clock_port"
     }
 
-    # A first synchronizer stage that drives scan_out would be a crossing path to the port.
+    # The last two flops swap if the last is a first synchronizer stage, which would make a crossing
+    # path to scan_out.
     if {[regexp {\.stage1} [lindex $flops end 1]]} {
         set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
     }
@@ -120,8 +120,8 @@ proc remove_dead_drivers {net} {
     }
 }
 
-# The chain order is read back from the finished layout, from scan_in to scan_out through the buffers
-# and inverters that repair put on the way, so that the list holds for the netlist that is simulated.
+# The order is traced again on the finished layout to take in the buffers and inverters that repair
+# added.
 proc trace_chain {chain order_file} {
     set block [ord::get_db_block]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -155,7 +155,7 @@ proc trace_chain {chain order_file} {
     puts "chain $chain traced: $position flops from scan_in\[$chain\] to scan_out\[$chain\]"
 }
 
-# next scan input or scan_out port behind a net, through buffers and inverters alone
+# next SI pin or scan_out port downstream
 proc next_scan_element {net} {
     set found {}
     set front [list [list $net 0]]

@@ -1,6 +1,3 @@
-# Macros must be placed and fixed, on the manufacturing grid, inside the core and clear of each other,
-# and every supply pin of every instance on the net of its kind. Each fault is printed and the stage
-# then stops, so that no later step builds on a broken floorplan.
 proc check_macros_and_supplies {} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]

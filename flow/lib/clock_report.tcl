@@ -1,5 +1,3 @@
-# Latest arrival at every register clock pin and every store macro clock pin, for the corner in
-# force, derates included. Prints the range of each group and of both together.
 proc report_clock_arrivals {clock_name} {
     set groups {flops {} macros {}}
     foreach pin [get_pins -hierarchical */CLK] {

@@ -84,7 +84,7 @@ def main():
     if pins == 0 or not shapes:
         sys.exit(f"{arguments.abstract}: no pin or no obstruction found")
 
-    # obstructions that a pin now covers are the pin's own metal
+    # drop obstructions under the pins
     covered = 0
     in_obstruction = False
     layer = None
@@ -106,9 +106,8 @@ def main():
         kept.append(line)
     lines = kept
 
-    # Every signal pin is on M5, and the partition drops its own V4 cut onto the pin just inside the
-    # edge. A top via onto the pin there stood 30 nm from it, against 33 nm, so the top takes no V4
-    # inside the partition.
+    # A V4 obstruction covers the whole block, because a top via onto an M5 pin stood 30 nm from the
+    # partition's V4 cut just inside the edge, against 33 nm.
     width, height = map(float, re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", "\n".join(lines), re.M).groups())
     start = lines.index(next(line for line in lines if line.strip() == "OBS"))
     lines[start + 1:start + 1] = ["    LAYER V4 ;", f"     RECT  0 0 {width:g} {height:g} ;"]

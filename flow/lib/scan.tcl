@@ -1,6 +1,3 @@
-# Every plain flop becomes the scan flop of the same drive and threshold voltage. Both keep the stored
-# value inverted at QN, so the functional polarity does not change. Flops with an asynchronous clear
-# have no scan twin and stay as they are.
 proc swap_scan_flops {scan_enable} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -9,6 +6,7 @@ proc swap_scan_flops {scan_enable} {
         error "no net $scan_enable to drive the scan enables"
     }
 
+    # Flops with an asynchronous clear have no scan twin and stay plain.
     set flops {}
     foreach inst [$block getInsts] {
         if {[regexp {^DFF[HL]QNx[0-9]_} [[$inst getMaster] getName]]} {
@@ -20,6 +18,7 @@ proc swap_scan_flops {scan_enable} {
     foreach entry [lsort -index 0 $flops] {
         lassign $entry name inst
         set master [$inst getMaster]
+        # The twin keeps the stored value inverted at QN, so the functional polarity does not change.
         regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(R|L|SL)$} [$master getName] -> edge drive vt
         set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
         if {$twin eq "NULL"} {
@@ -41,8 +40,8 @@ proc swap_scan_flops {scan_enable} {
         }
         [$scan_flop findITerm SE] connect $enable_net
 
-        # SI loops back to the flop's own output until the chains are stitched, so that no tie net with
-        # thousands of loads is buffered now and torn out again
+        # SI loops back to the flop's QN until the chains are stitched, to avoid a tie net with
+        # thousands of loads that would be buffered now and torn out again.
         [$scan_flop findITerm SI] connect [dict get $nets QN]
 
         dict incr swapped "[$master getName] -> [$twin getName]"
@@ -51,7 +50,7 @@ proc swap_scan_flops {scan_enable} {
         puts [format "scan swap %6d  %s" $count $change]
     }
 
-    # flops left plain and clock gates whose test enable is elsewhere
+    # leftover flops and clock gate enables
     foreach inst [$block getInsts] {
         set master_name [[$inst getMaster] getName]
         if {[regexp {^DFF} $master_name]} {
@@ -66,9 +65,8 @@ proc swap_scan_flops {scan_enable} {
     }
 }
 
-# Chains are cut from the flops sorted west to east, equal in length to one flop. Each chain climbs the
-# western half of its strip and comes back down the eastern half in bands, so that both of its ends lie
-# near the pins on the south edge. A flop whose name matches avoid_last never ends a chain.
+# Each chain takes a strip of the flops sorted west to east, climbs its western half and comes back
+# down the eastern half in bands, so that both ends lie near the pins on the south edge.
 proc stitch_scan_chains {chain_count avoid_last} {
     set block [ord::get_db_block]
     set band [expr {round(3.0 * [$block getDefUnits])}]
@@ -84,7 +82,7 @@ proc stitch_scan_chains {chain_count avoid_last} {
         dict set roots [clock_root [[$inst findITerm CLK] getNet]] 1
     }
 
-    # a chain that changed clocks would need a lockup latch
+    # A chain that changed clocks would need a lockup latch.
     if {[dict size $roots] != 1} {
         error "scan flops are clocked from [join [dict keys $roots] {, }]; chains must be split by clock"
     }
@@ -127,7 +125,7 @@ proc stitch_scan_chains {chain_count avoid_last} {
             set previous [[$inst findITerm QN] getNet]
         }
 
-        # the synthesized tie-low buffer at scan_out becomes the chain's output buffer
+        # reuse the tie-low buffer at scan_out
         set output_driver [net_driver [[$block findBTerm "scan_out\[$chain\]"] getNet]]
         if {$output_driver eq "NULL" || [$output_driver findITerm A] eq "NULL"} {
             error "scan_out\[$chain\] is not driven by a buffer"
@@ -142,7 +140,7 @@ proc stitch_scan_chains {chain_count avoid_last} {
     }
 }
 
-# flops of one half strip in bands of rising or falling y, x alternating from band to band
+# snake order through horizontal bands
 proc snake_order {flops band direction} {
     set keyed {}
     foreach entry $flops {
@@ -165,7 +163,7 @@ proc net_driver {net} {
     return NULL
 }
 
-# port that a clock pin's net comes from, through buffers and clock gates
+# clock port behind a net
 proc clock_root {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} {
@@ -199,9 +197,8 @@ proc remove_dead_tie {net} {
     }
 }
 
-# Each chain is traced from scan_out back to scan_in through the layout's buffers and inverters, and
-# written from scan_in to scan_out, one flop a line with 1 where the value at the next flop's SI (or at
-# scan_out) is the complement of the value at this flop's SI (QN, and any inverter on the way).
+# One flop a line from scan_in, marked 1 where the next SI (or scan_out) sees the complement of this
+# flop's SI value.
 proc write_scan_chains {file_name chain_count} {
     set block [ord::get_db_block]
     set out [open $file_name w]

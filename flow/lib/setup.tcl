@@ -7,9 +7,9 @@ if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
 }
 
-# cell libraries of each corner, the store macro last
-# Stages that repair timing load both corners (CORNERS="SS FF"), so that hold is repaired where it is
-# worst. The macro has a typical view only and stands in both.
+# cell libraries by corner
+# Repair stages load both corners (CORNERS="SS FF") so that hold is repaired where it is worst. The
+# store macro has a typical view only, which stands in for both.
 set corners [list $corner]
 if {[info exists ::env(CORNERS)]} {
     set corners $::env(CORNERS)
@@ -24,7 +24,7 @@ foreach corner_name $corners {
     }
     read_liberty {*}$corner_option $kit/lib/NLDM/fakeram_256x64.lib
 
-    # timing view of the hardened partition, at the top
+    # partition timing view at the top
     if {[info exists ::env(BLOCK_DIR)]} {
         read_liberty {*}$corner_option $::env(BLOCK_DIR)/ekf_partition_$corner_name.lib
     }
