@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Feed points of the top grid under the SoC's bump pads, as a TOML block for [power]."""
 import argparse
 import re
 from pathlib import Path

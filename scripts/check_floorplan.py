@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Hold the placed partition and the layout flow's settings to the floorplan and scan targets."""
-
 import argparse
 import glob
 import os

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Fail if any netlist, DEF or GDS below the given folders names the withdrawn fakeram_256x128."""
-
 import gzip
 import sys
 from pathlib import Path

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Print one field of a design description."""
-
 import json
 import shlex
 import sys

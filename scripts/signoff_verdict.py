@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Print a level's sign-off verdict from its report and exit 0 only on PASS.
-
-The sign-off command ends with status 0 on an OPEN verdict, so ``make signoff`` reads the verdict
-here. A missing or unreadable report, or one without a verdict, fails.
-"""
-
+# The sign-off command ends with status 0 on an OPEN verdict, so the verdict is read here.
 import json
 import sys
 

@@ -1,11 +1,6 @@
 #!/usr/bin/env python3
-"""Extend each pin of a block abstract over the obstruction of its own wire, and drop the
-obstructions that the pins then cover.
-
-An abstract gives the pin's own wire as an obstruction. A checker then takes the pin's inner end for
-a line end, with another shape in its end-of-line keep-out. Since two shapes of the same layer that
-overlap are one net in a clean layout, that wire belongs to the pin.
-"""
+# An abstract gives a pin's own wire as an obstruction, and a checker then takes the pin's inner
+# end for a line end with another shape in its keep-out. The pin is extended over that wire.
 import argparse
 import re
 import sys
