@@ -14,3 +14,8 @@ proc layout_hook_routed_repair {hold_margin rules drc_report} {
 proc layout_hook_extract {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# abstract with only the shapes within 3 um of the edge, none grown
+proc layout_hook_abstract {path} {
+    write_abstract_lef -bloat_factor 0 -edge_detail 3 $path
+}
