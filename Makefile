@@ -64,7 +64,7 @@ CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 CHECK_TARGETS := vt-share withdrawn-macro floorplan-check scan-check flat-timing clock-insertion ir-split \
-	partition-utilization channel-check scan-shift reset-x
+	partition-utilization channel-check scan-shift reset-x top-views-check
 .PHONY: $(CHECK_TARGETS)
 
 # every check runs, and the target fails if one did
@@ -73,6 +73,21 @@ checks:
 
 vt-share: $(PARTITION_NETLIST) $(TOP_NETLIST)
 	python3 scripts/vt_share.py --max-pct 32 $^ $(wildcard $(PARTITION_PLACED_DEF))
+
+# routed netlists, and the whole block with eight partitions
+.PHONY: vt-share-routed instance-classes
+vt-share-routed: $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v
+	python3 scripts/vt_share.py --max-pct 32 --whole "whole block" $(PARTITION_DIR)/final.v:8 $(TOP_DIR)/final.v
+
+# placed instances of both levels by class
+instance-classes:
+	@mkdir -p $(CHECKS_DIR)/instances
+	@for level in ekf_partition ekf_top; do \
+		CHECK_ODB=$(BUILD)/$$level/final.odb CHECK_SYNTH_NETLIST=$(BUILD)/synth/$$level/$$level.v \
+		CHECK_OUT=$(CHECKS_DIR)/instances/$$level.tsv $(CHECK_TCL) scripts/instance_classes.tcl \
+			> $(CHECKS_DIR)/instances/$$level.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/instances/$$level.log; exit 1; }; \
+	done
+	python3 scripts/instance_table.py --partition $(CHECKS_DIR)/instances/ekf_partition.tsv --top $(CHECKS_DIR)/instances/ekf_top.tsv
 
 withdrawn-macro:
 	python3 scripts/check_withdrawn_macro.py $(BUILD)/synth $(BUILD)/ekf_partition $(BUILD)/ekf_top $(BUILD)/signoff
@@ -209,6 +224,39 @@ reset-x-netlist:
 	python3 scripts/netlist_files.py --cells $(CELL_MODELS) --out $(CHECKS_DIR)/reset_x/netlist/files.f \
 		--netlists $(PARTITION_NETLIST) $(TOP_NETLIST) --models tb/models/fakeram_256x64.sv --bench scripts/reset_x_tb.sv
 	$(call check_sim,$(CHECKS_DIR)/reset_x/netlist,reset_x_tb,$(NETLIST_SIM_FLAGS))
+
+# the top's timing models against flat timing of both levels on the flow's extraction, corner by corner
+# A model from another folder is checked with TOP_MODEL_DIR=FOLDER. The model comes from the same timer
+# and parasitics, so only its table interpolation can differ, and 2 ps keeps that under a quarter of the
+# top's hold slack at FF (+9.4 ps).
+TOP_VIEW_DIR = $(BUILD)/ekf_top
+TOP_MODEL_DIR ?= $(TOP_VIEW_DIR)
+TOP_VIEW_CORNERS ?= SS TT FF
+TOP_VIEW_TOLERANCE_PS := 2
+VIEW_CHECK_DIR = $(CHECKS_DIR)/top_views
+
+.PHONY: top-views-check
+top-views-check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	python3 scripts/top_views_check.py wrapper $(TOP_VIEW_DIR)/final.v $(VIEW_CHECK_DIR)/model.v
+	@status=0; \
+	for corner in $(TOP_VIEW_CORNERS); do \
+		case $$corner in SS) libs="$(SLOW_LIBS)";; TT) libs="$(TYPICAL_LIBS)";; FF) libs="$(FAST_LIBS)";; *) libs="";; esac; \
+		rm -f $(VIEW_CHECK_DIR)/layout_$$corner.txt $(VIEW_CHECK_DIR)/model_$$corner.txt; \
+		CHECK_LIBS="$$libs" VIEW_SIDE=layout VIEW_OUT=$(VIEW_CHECK_DIR)/layout_$$corner.txt \
+		VIEWS_SDC=$(TOP_VIEW_DIR)/views.func.sdc PARTITION_NETLIST=$(BUILD)/ekf_partition/final.v \
+		TOP_NETLIST=$(TOP_VIEW_DIR)/final.v PARTITION_SPEF=$(BUILD)/ekf_partition/ekf_partition_$$corner.spef \
+		TOP_SPEF=$(TOP_VIEW_DIR)/ekf_top_$$corner.spef \
+		$(CHECK_TCL) scripts/top_views_check.tcl > $(VIEW_CHECK_DIR)/layout_$$corner.log 2>&1 \
+			|| tail -n 5 $(VIEW_CHECK_DIR)/layout_$$corner.log; \
+		CHECK_LIBS=$(TOP_MODEL_DIR)/ekf_top_$$corner.lib VIEW_SIDE=model VIEW_OUT=$(VIEW_CHECK_DIR)/model_$$corner.txt \
+		VIEWS_SDC=$(TOP_VIEW_DIR)/views.func.sdc MODEL_WRAPPER=$(VIEW_CHECK_DIR)/model.v \
+		$(CHECK_TCL) scripts/top_views_check.tcl > $(VIEW_CHECK_DIR)/model_$$corner.log 2>&1 \
+			|| tail -n 5 $(VIEW_CHECK_DIR)/model_$$corner.log; \
+		python3 scripts/top_views_check.py compare --corner $$corner --tolerance-ps $(TOP_VIEW_TOLERANCE_PS) \
+			$(VIEW_CHECK_DIR)/layout_$$corner.txt $(VIEW_CHECK_DIR)/model_$$corner.txt || status=1; \
+	done; \
+	exit $$status
 
 print-%:
 	@echo $($*)

@@ -30,13 +30,23 @@ constraints without the driving-cell lines, so that a driver is not counted twic
        ``ekf_partition/ekf_partition_FF.lib``
    * - partition netlist, parasitics and constraints
      - ``ekf_partition/final.v``, ``ekf_partition/ekf_partition_SS.spef``,
-       ``ekf_partition/ekf_partition_FF.spef``, ``ekf_partition/ekf_partition.sdc``
+       ``ekf_partition/ekf_partition_TT.spef``, ``ekf_partition/ekf_partition_FF.spef``,
+       ``ekf_partition/ekf_partition.sdc``
    * - top GDS, merged with the partition's
      - ``ekf_top/final.gds``
-   * - top netlist
-     - ``ekf_top/final.v``
+   * - top abstract
+     - ``ekf_top/ekf_top.lef`` (VDD and VSS are the M9 straps under each bump pad, M8 and M9 are
+       obstructed elsewhere, M1 to M7 beyond 3 um of the edge, and the signal pins are extended
+       over their own wire)
+   * - top timing models
+     - ``ekf_top/ekf_top_SS.lib``, ``ekf_top/ekf_top_TT.lib``, ``ekf_top/ekf_top_FF.lib``
+       (timed on both levels' netlists and parasitics, delay arcs before the derates)
+   * - top netlist and parasitics
+     - ``ekf_top/final.v`` (the eight partitions as instances), ``ekf_top/ekf_top_SS.spef``,
+       ``ekf_top/ekf_top_TT.spef``, ``ekf_top/ekf_top_FF.spef``
    * - top constraints
-     - ``constraints/ekf_top.func.sdc`` and ``constraints/ekf_top.shift.sdc`` (committed)
+     - ``ekf_top/ekf_top.func.sdc`` and ``ekf_top/ekf_top.shift.sdc`` (port budgets resolved
+       against the routed clock tree, no driving cells), written from ``constraints/``
    * - bank map
      - the Quinault-EKF bank map (``doc/bank_map.rst``)
 

@@ -8,8 +8,8 @@ TOP_PLACED_DEF := $(TOP_DIR)/3_place.def
 
 LAYOUT_COMMON := flow/lib/setup.tcl flow/lib/scan.tcl $(KIT_DIR)/.built
 
-.PHONY: layout kit partition-abstract top-placed top-final layout-pictures
-layout: partition-abstract top-placed top-final
+.PHONY: layout kit partition-abstract top-placed top-final top-views views layout-pictures
+layout: partition-abstract top-placed top-final top-views
 kit: $(KIT_DIR)/.built
 
 # run-time platform without the withdrawn macro
@@ -65,17 +65,17 @@ $(PARTITION_DIR)/views.sdc: constraints/ekf_partition.func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(PARTITION_DIR)/ekf_partition_SS.lib $(PARTITION_DIR)/ekf_partition_SS.spef $(PARTITION_DIR)/ekf_partition_abstract.lef \
-		$(PARTITION_DIR)/ekf_partition.sdc &: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/views.sdc
-	$(call layout_stage,PARTITION,$<,abstract_SS,CORNER=SS)
+		$(PARTITION_DIR)/ekf_partition.sdc &: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/views.sdc $(LAYOUT_HOOKS)
+	$(call layout_stage,PARTITION,$<,abstract_SS,CORNER=SS LAYOUT_HOOKS=$(LAYOUT_HOOKS))
 
 $(PARTITION_DIR)/ekf_partition.lef: flow/lib/pin_ends.py $(PARTITION_DIR)/ekf_partition_abstract.lef
 	python3 $^ $@
 
-$(PARTITION_DIR)/ekf_partition_FF.lib $(PARTITION_DIR)/ekf_partition_FF.spef &: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/views.sdc
-	$(call layout_stage,PARTITION,$<,abstract_FF,CORNER=FF)
+$(PARTITION_DIR)/ekf_partition_FF.lib $(PARTITION_DIR)/ekf_partition_FF.spef &: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/views.sdc $(LAYOUT_HOOKS)
+	$(call layout_stage,PARTITION,$<,abstract_FF,CORNER=FF LAYOUT_HOOKS=$(LAYOUT_HOOKS))
 
-$(PARTITION_DIR)/ekf_partition_TT.lib $(PARTITION_DIR)/ekf_partition_TT.spef &: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/views.sdc
-	$(call layout_stage,PARTITION,$<,abstract_TT,CORNER=TT)
+$(PARTITION_DIR)/ekf_partition_TT.lib $(PARTITION_DIR)/ekf_partition_TT.spef &: flow/ekf_partition/abstract.tcl $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/views.sdc $(LAYOUT_HOOKS)
+	$(call layout_stage,PARTITION,$<,abstract_TT,CORNER=TT LAYOUT_HOOKS=$(LAYOUT_HOOKS))
 
 # GDS from the final DEF, the kit's cells kept as instances and the store macro left as a black box
 KIT_CELL_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -147,6 +147,39 @@ $(TOP_DIR)/final.gds: flow/gds.py flow/ekf_top/merge_gds.py $(TOP_DIR)/final.def
 		-rd black_boxes=fakeram_256x64 -rd output=$@ >> $(TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
 
 top-final: $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds
+
+# hand-off views of the routed top
+# As for the partition, the timing views and constraints are written without the driving cells, since
+# the SoC's own cells drive the ports.
+$(TOP_DIR)/views.%.sdc: constraints/ekf_top.%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_DIR)/ekf_top_SS.spef $(TOP_DIR)/ekf_top_abstract.lef &: flow/ekf_top/abstract.tcl $(TOP_DIR)/final.odb $(LAYOUT_HOOKS)
+	$(call layout_stage,TOP,$<,abstract_SS,CORNER=SS LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+
+$(TOP_DIR)/ekf_top_TT.spef: flow/ekf_top/abstract.tcl $(TOP_DIR)/final.odb $(LAYOUT_HOOKS)
+	$(call layout_stage,TOP,$<,abstract_TT,CORNER=TT LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+
+$(TOP_DIR)/ekf_top_FF.spef: flow/ekf_top/abstract.tcl $(TOP_DIR)/final.odb $(LAYOUT_HOOKS)
+	$(call layout_stage,TOP,$<,abstract_FF,CORNER=FF LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+
+$(TOP_DIR)/ekf_top.lef: flow/ekf_top/bump_pins.py $(TOP_DIR)/ekf_top_abstract.lef scripts/bump_sources.py flow/lib/pin_ends.py
+	python3 $< $(TOP_DIR)/ekf_top_abstract.lef $@
+
+# The model is timed on both levels' netlists and parasitics, the partitions' inner wires included.
+$(TOP_DIR)/ekf_top_%.lib: flow/ekf_top/timing_model.tcl $(TOP_DIR)/final.v $(PARTITION_DIR)/final.v $(TOP_DIR)/ekf_top_%.spef \
+		$(PARTITION_DIR)/ekf_partition_%.spef $(TOP_DIR)/views.func.sdc
+	$(call layout_stage,TOP,$<,timing_model_$*,CORNER=$* PARTITION_DIR=$(PARTITION_DIR))
+
+$(TOP_DIR)/ekf_top.%.sdc: flow/ekf_top/constraints.tcl $(TOP_DIR)/final.odb $(TOP_DIR)/ekf_top_SS.spef $(TOP_DIR)/views.%.sdc
+	$(call layout_stage,TOP,$<,constraints_$*,BLOCK_DIR=$(PARTITION_DIR) MODE=$*)
+
+top-views: $(TOP_DIR)/ekf_top.lef $(TOP_DIR)/ekf_top_SS.lib $(TOP_DIR)/ekf_top_TT.lib $(TOP_DIR)/ekf_top_FF.lib \
+	$(TOP_DIR)/ekf_top_SS.spef $(TOP_DIR)/ekf_top_TT.spef $(TOP_DIR)/ekf_top_FF.spef $(TOP_DIR)/ekf_top.func.sdc \
+	$(TOP_DIR)/ekf_top.shift.sdc $(TOP_DIR)/final.v $(TOP_DIR)/final.gds
+
+views: partition-abstract top-views
 
 # pictures of the placed layouts
 PICTURE_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \

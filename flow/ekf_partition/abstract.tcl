@@ -1,4 +1,5 @@
 source flow/lib/setup.tcl
+source $::env(LAYOUT_HOOKS)
 read_db $::env(LAYOUT_DIR)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_DIR)/views.sdc
@@ -20,6 +21,6 @@ if {$corner eq "SS"} {
     # Shapes are not grown and only those near the edge are kept, because the default merged the wires
     # near the pins into M5 and M6 obstructions that the top's router could not get past.
     # flow/lib/pin_ends.py then extends the pins over their wires.
-    write_abstract_lef -bloat_factor 0 -edge_detail 3 ${view}_abstract.lef
+    layout_hook_abstract ${view}_abstract.lef
     write_sdc $view.sdc
 }
