@@ -93,6 +93,49 @@ eq-partition: $(EQ_PARTITION_NETLIST) $(PARTITION_NETLIST) tools/eq_partition.ya
 eq-partition-layout:
 	$(call eq_job,$(EQ_PARTITION_DIR)/layout,tools/eq_partition_layout.yaml)
 
+# proofs of the partition's surviving mutants
+# Each proof compares a combinational view of the unit from rtl/ (the reference) with the synthesized view
+# of a patched copy, in one frame. A survivor passes only with exit 0. Its control, a mutant of the same
+# logic that changes an output, must end NOT-EQUIVALENT (exit 1), or the proof could not have seen a change.
+SURVIVOR_DIR = $(BUILD)/eq/survivors
+SURVIVOR_CASES := tests/cases/survivors
+SURVIVOR_PROOFS := survivor_09 control_09 survivor_21 control_21
+survivor_top = $(if $(filter %_09,$(1)),survivor_recip_fma,ekf_fma)
+survivor_expected = $(if $(filter control_%,$(1)),1,0)
+
+define survivor_view
+	@mkdir -p $(2)
+	@python3 tools/survivor_sources.py fma $(1) $(2)/ekf_fma.sv
+	@python3 tools/survivor_sources.py packing $(1) $(2)/ekf_recip_packing.sv
+	@cp $(1)/ekf_fma_lead_one.sv $(SURVIVOR_CASES)/recip_fma.sv $(2)/
+endef
+
+.PHONY: survivor-proofs $(addprefix survivor-proof-,$(SURVIVOR_PROOFS))
+survivor-proofs: $(addprefix survivor-proof-,$(SURVIVOR_PROOFS))
+
+$(addprefix survivor-proof-,$(SURVIVOR_PROOFS)): survivor-proof-%: tools/survivor_sources.py tools/survivor_proof.yaml
+	$(eval name := $*)
+	$(eval top := $(call survivor_top,$*))
+	$(eval expected := $(call survivor_expected,$*))
+	@rm -rf $(SURVIVOR_DIR)/$(name)
+	@mkdir -p $(SURVIVOR_DIR)/$(name)/mutant $(SURVIVOR_DIR)/$(name)/in
+	@cp -r rtl $(SURVIVOR_DIR)/$(name)/mutant/rtl
+	@patch -s -p1 -d $(SURVIVOR_DIR)/$(name)/mutant < $(SURVIVOR_CASES)/$(name).patch
+	$(call survivor_view,rtl,$(SURVIVOR_DIR)/$(name)/reference)
+	$(call survivor_view,$(SURVIVOR_DIR)/$(name)/mutant/rtl,$(SURVIVOR_DIR)/$(name)/candidate)
+	@$(SYNTH) ref --top $(top) -o $(SURVIVOR_DIR)/$(name)/in/ref.v --findings $(SURVIVOR_DIR)/$(name)/in/findings.txt \
+		$(SURVIVOR_DIR)/$(name)/reference/*.sv > $(SURVIVOR_DIR)/$(name)/ref.log 2>&1
+	@$(SYNTH) --top $(top) $(addprefix --lib ,$(SLOW_LIBS)) --same-polarity --threads $(EQ_THREADS) \
+		--stages $(SURVIVOR_DIR)/$(name)/in/stages -o $(SURVIVOR_DIR)/$(name)/in/net.v \
+		$(SURVIVOR_DIR)/$(name)/candidate/*.sv > $(SURVIVOR_DIR)/$(name)/synth.log 2>&1
+	@sed -e "s|@TOP@|$(top)|" -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(EQ_THREADS)|" \
+		tools/survivor_proof.yaml > $(SURVIVOR_DIR)/$(name)/job.yaml
+	@cd "$$(realpath $(SURVIVOR_DIR)/$(name))" && $(EQ) --config job.yaml > verdict.txt 2>&1; \
+	status=$$?; \
+	echo "$(name): exit $$status, expected $(expected)"; \
+	grep -h 'Verdict' verdict.txt; \
+	test $$status -eq $(expected)
+
 # the project's own checks
 # Layout scripts run in the layout tool. A check's simulation takes the file list in its folder, the
 # bench last, and its log is left beside it.
