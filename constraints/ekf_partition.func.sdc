@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # functional mode
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]   ;# flops take their functional data and clock gates follow their enables
+set_case_analysis 0 [get_ports test_mode] ;# test logic is idle in functional operation
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

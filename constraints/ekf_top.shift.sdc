@@ -9,8 +9,8 @@ set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # scan shift
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]   ;# every flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports test_mode] ;# test logic is active for the whole shift
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
