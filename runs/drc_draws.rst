@@ -12,15 +12,15 @@ at a time, except that the top's fourth ran beside the release run.
 Partition
 ---------
 
-===========  ========  ======  =============  =====  ========
-draw         windows   judged  stock markers  rules  time
-===========  ========  ======  =============  =====  ========
-default      65 / 325  0       44,657         12     535 s
-``--seed 2`` 65 / 325  0       40,870         11     531 s
-``--seed 3`` 65 / 325  0       41,329         12     592 s
-``--seed 4`` 65 / 325  0       38,529         12     483 s
-``--seed 5`` 65 / 325  0       42,614         11     469 s
-===========  ========  ======  =============  =====  ========
+============  ========  ======  =============  =====  ========
+draw          windows   judged  stock markers  rules  time
+============  ========  ======  =============  =====  ========
+default       65 / 325  0       44,657         12     535 s
+``--seed 2``  65 / 325  0       40,870         11     531 s
+``--seed 3``  65 / 325  0       41,329         12     592 s
+``--seed 4``  65 / 325  0       38,529         12     483 s
+``--seed 5``  65 / 325  0       42,614         11     469 s
+============  ========  ======  =============  =====  ========
 
 Every draw passed (``PASS drc 3 of 3 items passed``, the GDS matching the database in wires and
 cells). The stock markers lie in the same rules in every draw, led by the via enclosure rules
@@ -36,15 +36,15 @@ is an estimate outside the committed scripts, and the other windows were not che
 Top
 ---
 
-===========  ==========  ======  =============  =====  ==========================
-draw         windows     judged  stock markers  rules  run
-===========  ==========  ======  =============  =====  ==========================
-default      624 / 3120  0       384,739        16     whole run, commit 70db9aa
-``--seed 2`` 624 / 3120  0       385,183        16     ``--only drc``, 1,759 s
-``--seed 3`` 624 / 3120  0       385,663        16     ``--only drc``, 3,303 s
-``--seed 4`` 624 / 3120  0       388,216        16     ``--only drc``, 4,995 s
-``--seed 5`` stopped     -       -              -      stopped for the release run
-===========  ==========  ======  =============  =====  ==========================
+============  ==========  ======  =============  =====  ==========================
+draw          windows     judged  stock markers  rules  run
+============  ==========  ======  =============  =====  ==========================
+default       624 / 3120  0       384,739        16     whole run, commit 70db9aa
+``--seed 2``  624 / 3120  0       385,183        16     ``--only drc``, 1,759 s
+``--seed 3``  624 / 3120  0       385,663        16     ``--only drc``, 3,303 s
+``--seed 4``  624 / 3120  0       388,216        16     ``--only drc``, 4,995 s
+``--seed 5``  stopped     -       -              -      stopped for the release run
+============  ==========  ======  =============  =====  ==========================
 
 The top's GDS holds the partitions' own, so each window of the top that falls on a partition checks
 the partition's layout as placed. The stock markers are led by V2.M3.AUX.2 (179,164 in the third

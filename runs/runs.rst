@@ -251,3 +251,43 @@ macros over the core. The record of each run is named in the last column.
      - 0 judged
      - 1030.3 x 290.8 um die
      - ``make_signoff.rst`` (SIGNOFF OPEN: levels; IR 1.16% and 1.23%; DRC of a second draw passes)
+   * - 98b037b
+     - partition
+     - mutants alone with ``patience = 4``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutant_survivors.rst`` (25 of 30, proof limits unchanged)
+   * - 98b037b
+     - both
+     - DRC draws ``--seed 2`` to ``5`` (partition), ``--seed 3`` and ``4`` (top)
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
+     - ``drc_draws.rst``
+   * - 266eec8
+     - partition
+     - release 1.0, ``make signoff`` from a fresh clone, whole sign-off
+     - +53.4
+     -
+     - +7.6
+     - 0
+     - 0
+     - 248.1 x 125.3 um die, 52.8%
+     - ``release.rst`` (SIGNOFF OPEN: mutants)
+   * - 266eec8
+     - top
+     - release 1.0, ``make signoff`` from a fresh clone, whole sign-off
+     - +180.5
+     -
+     - +9.4
+     - 0
+     - 0 judged
+     - 1030.3 x 290.8 um die
+     - ``release.rst`` (SIGNOFF OPEN: levels; IR 1.16% and 1.23%; every project check passes)
