@@ -87,5 +87,17 @@ neither level ended SIGNOFF PASS::
 Not run
 -------
 
-``signoff run --release`` at each level on the release build was not run in time. The top's fifth DRC
-draw was stopped (``drc_draws.rst``).
+The top's fifth DRC draw was stopped (``drc_draws.rst``).
+
+Release bars
+------------
+
+After the release run, ``signoff run signoff/NAME.toml --release`` ran on the release build, each
+with its own ``--out``. Under the release bars nothing may be open, so the pending list no longer
+excuses a miss. The partition's run took 2,746 s and failed on its one pending row alone::
+
+    FAIL  mutants      1 of 2 items passed, 2218 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL ekf_partition (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's run under the release bars had not ended when this record was written.
