@@ -100,4 +100,10 @@ excuses a miss. The partition's run took 2,746 s and failed on its one pending r
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
     SIGNOFF FAIL ekf_partition (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's run under the release bars had not ended when this record was written.
+The top's run took 4,028 s and failed on its levels row alone, which reads the partition's verdict::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ekf_partition: .../release_bars/ekf_partition/report.json says FAIL
+    SIGNOFF FAIL ekf_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels pass every other check under the release bars, the goals and record checks included.
