@@ -32,6 +32,7 @@ TOP_NETLIST := $(BUILD)/synth/ekf_top/ekf_top.v
 
 include tools/tools.mk
 -include flow/layout.mk
+include eco/eco1/eco1.mk
 
 LAYOUT_GOALS ?= $(if $(wildcard flow/layout.mk),layout)
 
