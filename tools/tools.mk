@@ -62,7 +62,9 @@ sim: $(SIM_FILES)
 # inputs in its working folder, so each job runs in the resolved folder with its inputs one level down.
 # The layout job turns off the control rule, which flags pulses on data pins that repair buffers leave.
 EQ_PARTITION_DIR = $(BUILD)/eq/ekf_partition
-EQ_PARTITION_NETLIST ?= $(PARTITION_NETLIST)
+EQ_PARTITION_RTL = $(PARTITION_RTL)
+EQ_SYNTH_NETLIST = $(PARTITION_NETLIST)
+EQ_PARTITION_NETLIST ?= $(EQ_SYNTH_NETLIST)
 EQ_LIBERTY = $(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')
 
 define eq_job
@@ -72,19 +74,19 @@ define eq_job
 endef
 
 .PHONY: eq-partition
-eq-partition: $(EQ_PARTITION_NETLIST) $(PARTITION_NETLIST) tools/eq_partition.yaml tools/eq_partition_layout.yaml tools/netlist_drop_ports.py
+eq-partition: $(EQ_PARTITION_NETLIST) $(EQ_SYNTH_NETLIST) tools/eq_partition.yaml tools/eq_partition_layout.yaml tools/netlist_drop_ports.py
 	@rm -rf $(EQ_PARTITION_DIR)
 	@mkdir -p $(EQ_PARTITION_DIR)/rtl/in $(EQ_PARTITION_DIR)/layout/in
-	@echo "equivalence of $(PARTITION_NETLIST) with the RTL"
+	@echo "equivalence of $(EQ_SYNTH_NETLIST) with the RTL"
 	@$(SYNTH) ref --top ekf_partition $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -G ,$(PARTITION_PARAMETERS)) \
 		--remove-port scan_out -o $(EQ_PARTITION_DIR)/rtl/in/ref.v --findings $(EQ_PARTITION_DIR)/rtl/in/findings.txt \
-		$(PARTITION_RTL) > $(EQ_PARTITION_DIR)/rtl/ref.log 2>&1
-	@python3 tools/netlist_drop_ports.py $(PARTITION_NETLIST) $(EQ_PARTITION_DIR)/rtl/in/net.v ekf_partition scan_out
-	@cp -r $(dir $(PARTITION_NETLIST))stages $(EQ_PARTITION_DIR)/rtl/in/stages
+		$(EQ_PARTITION_RTL) > $(EQ_PARTITION_DIR)/rtl/ref.log 2>&1
+	@python3 tools/netlist_drop_ports.py $(EQ_SYNTH_NETLIST) $(EQ_PARTITION_DIR)/rtl/in/net.v ekf_partition scan_out
+	@cp -r $(dir $(EQ_SYNTH_NETLIST))stages $(EQ_PARTITION_DIR)/rtl/in/stages
 	$(call eq_job,$(EQ_PARTITION_DIR)/rtl,tools/eq_partition.yaml)
-	@if [ "$(EQ_PARTITION_NETLIST)" != "$(PARTITION_NETLIST)" ]; then \
-		echo "equivalence of $(EQ_PARTITION_NETLIST) with $(PARTITION_NETLIST)"; \
-		python3 tools/netlist_drop_ports.py $(PARTITION_NETLIST) $(EQ_PARTITION_DIR)/layout/in/synth.v ekf_partition scan_out && \
+	@if [ "$(EQ_PARTITION_NETLIST)" != "$(EQ_SYNTH_NETLIST)" ]; then \
+		echo "equivalence of $(EQ_PARTITION_NETLIST) with $(EQ_SYNTH_NETLIST)"; \
+		python3 tools/netlist_drop_ports.py $(EQ_SYNTH_NETLIST) $(EQ_PARTITION_DIR)/layout/in/synth.v ekf_partition scan_out && \
 		python3 tools/netlist_drop_ports.py $(EQ_PARTITION_NETLIST) $(EQ_PARTITION_DIR)/layout/in/layout.v ekf_partition scan_out && \
 		$(MAKE) --no-print-directory eq-partition-layout; \
 	fi
