@@ -56,8 +56,17 @@ partition-placed: $(PARTITION_PLACED_DEF) $(PARTITION_PLACED_NETLIST)
 		|| { echo "the layout flow names no placed partition"; exit 1; }
 
 # the project's own checks on what has been built
-CHECKS_DIR := $(BUILD)/checks
+# The checks judge release 1.0 unless the CHECK_ variables name another build (eco/eco1/eco1.mk).
+CHECKS_DIR = $(BUILD)/checks
 SIGNOFF_DIR := $(BUILD)/signoff
+CHECK_PARTITION_RUN = ekf_partition
+CHECK_TOP_RUN = ekf_top
+CHECK_PARTITION_DIR = $(PARTITION_DIR)
+CHECK_TOP_DIR = $(TOP_DIR)
+CHECK_PARTITION_NETLIST = $(PARTITION_NETLIST)
+CHECK_TOP_NETLIST = $(TOP_NETLIST)
+CHECK_TOP_RTL = $(TOP_RTL)
+CHECK_PLACED_DEF = $(PARTITION_PLACED_DEF)
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -72,13 +81,13 @@ CHECK_TARGETS := vt-share withdrawn-macro floorplan-check scan-check flat-timing
 checks:
 	$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
 
-vt-share: $(PARTITION_NETLIST) $(TOP_NETLIST)
-	python3 scripts/vt_share.py --max-pct 32 $^ $(wildcard $(PARTITION_PLACED_DEF))
+vt-share: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
+	python3 scripts/vt_share.py --max-pct 32 $^ $(wildcard $(CHECK_PLACED_DEF))
 
 # routed netlists, and the whole block with eight partitions
 .PHONY: vt-share-routed instance-classes
-vt-share-routed: $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v
-	python3 scripts/vt_share.py --max-pct 32 --whole "whole block" $(PARTITION_DIR)/final.v:8 $(TOP_DIR)/final.v
+vt-share-routed: $(CHECK_PARTITION_DIR)/final.v $(CHECK_TOP_DIR)/final.v
+	python3 scripts/vt_share.py --max-pct 32 --whole "whole block" $(CHECK_PARTITION_DIR)/final.v:8 $(CHECK_TOP_DIR)/final.v
 
 # placed instances of both levels by class
 instance-classes:
@@ -91,25 +100,27 @@ instance-classes:
 	python3 scripts/instance_table.py --partition $(CHECKS_DIR)/instances/ekf_partition.tsv --top $(CHECKS_DIR)/instances/ekf_top.tsv
 
 withdrawn-macro:
-	python3 scripts/check_withdrawn_macro.py $(BUILD)/synth $(BUILD)/ekf_partition $(BUILD)/ekf_top $(BUILD)/signoff
+	python3 scripts/check_withdrawn_macro.py $(BUILD)/synth $(BUILD)/ekf_partition $(BUILD)/ekf_top $(BUILD)/signoff \
+		$(wildcard $(BUILD)/eco1)
 
 floorplan-check:
-	python3 scripts/check_floorplan.py floorplan $(PARTITION_PLACED_DEF) --lef $(CELL_LEFS)
+	python3 scripts/check_floorplan.py floorplan $(CHECK_PLACED_DEF) --lef $(CELL_LEFS)
 
 scan-check:
-	python3 scripts/check_floorplan.py scan $(PARTITION_PLACED_DEF)
+	python3 scripts/check_floorplan.py scan $(CHECK_PLACED_DEF)
 
 # Flat timing and the clock tree take the netlists and parasitics of the last sign-off run of both
 # levels. Until both exist they take the latest layout database of each level with wires estimated
 # from the placement, the same file for both corners.
-ROUTED_VIEWS := $(foreach level,ekf_partition ekf_top,$(addprefix $(SIGNOFF_DIR)/$(level)/,layout/final.v parasitics/SS.spef parasitics/FF.spef))
+ROUTED_VIEWS = $(foreach run,$(CHECK_PARTITION_RUN) $(CHECK_TOP_RUN),$(addprefix $(SIGNOFF_DIR)/$(run)/,layout/final.v parasitics/SS.spef parasitics/FF.spef))
 CTS_FILES := $(foreach level,ekf_partition ekf_top,$(BUILD)/$(level)/4_cts.odb)
 LAYOUT_STEP ?= $(if $(filter-out $(wildcard $(CTS_FILES)),$(CTS_FILES)),3_place,4_cts)
 CHECK_STAGE ?= $(if $(filter-out $(wildcard $(ROUTED_VIEWS)),$(ROUTED_VIEWS)),$(if $(filter 4_cts,$(LAYOUT_STEP)),cts,placed),routed)
 
 ifeq ($(CHECK_STAGE),routed)
-flat_netlist = $(SIGNOFF_DIR)/$(1)/layout/final.v
-flat_spef = $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
+run_of = $(if $(filter ekf_partition,$(1)),$(CHECK_PARTITION_RUN),$(CHECK_TOP_RUN))
+flat_netlist = $(SIGNOFF_DIR)/$(call run_of,$(1))/layout/final.v
+flat_spef = $(SIGNOFF_DIR)/$(call run_of,$(1))/parasitics/$(2).spef
 else
 flat_netlist = $(CHECKS_DIR)/layout/$(1).v
 flat_spef = $(CHECKS_DIR)/layout/$(1).spef
@@ -167,7 +178,7 @@ IR_DIR := $(CHECKS_DIR)/ir
 
 ir-split:
 	@mkdir -p $(IR_DIR)
-ifeq ($(wildcard $(SIGNOFF_DIR)/ekf_partition/report.json $(SIGNOFF_DIR)/ekf_top/report.json),)
+ifeq ($(wildcard $(SIGNOFF_DIR)/$(CHECK_PARTITION_RUN)/report.json $(SIGNOFF_DIR)/$(CHECK_TOP_RUN)/report.json),)
 	CHECK_LIBS="$(TYPICAL_LIBS)" CHECK_ODB=$(PARTITION_DIR)/3_place.odb CHECK_SDC=constraints/ekf_partition.func.sdc MACRO_MW=1.5 \
 		FLOW_HOME=$(FLOW_HOME) $(CHECK_TCL) scripts/ir_estimate.tcl > $(IR_DIR)/ekf_partition.log 2>&1 \
 		|| { tail -n 20 $(IR_DIR)/ekf_partition.log; exit 1; }
@@ -177,21 +188,21 @@ ifeq ($(wildcard $(SIGNOFF_DIR)/ekf_partition/report.json $(SIGNOFF_DIR)/ekf_top
 		BLOCK_POWER_W=$$(awk '/^Total power/ {print $$4; exit}' $(IR_DIR)/ekf_partition.log) \
 		$(CHECK_TCL) scripts/ir_estimate.tcl > $(IR_DIR)/ekf_top.log 2>&1 || { tail -n 20 $(IR_DIR)/ekf_top.log; exit 1; }
 endif
-	python3 scripts/ir_split.py judge --signoff $(SIGNOFF_DIR) --estimates $(IR_DIR)
+	python3 scripts/ir_split.py judge --signoff $(SIGNOFF_DIR) --estimates $(IR_DIR) --runs $(CHECK_PARTITION_RUN) $(CHECK_TOP_RUN)
 
 # the last layout of each level
-PARTITION_LAST_DEF = $(firstword $(wildcard $(PARTITION_DIR)/final.def) $(PARTITION_PLACED_DEF))
-TOP_LAST_DEF = $(firstword $(wildcard $(TOP_DIR)/final.def) $(TOP_PLACED_DEF))
+PARTITION_LAST_DEF = $(firstword $(wildcard $(CHECK_PARTITION_DIR)/final.def) $(CHECK_PLACED_DEF))
+TOP_LAST_DEF = $(firstword $(wildcard $(CHECK_TOP_DIR)/final.def) $(TOP_PLACED_DEF))
 
 partition-utilization:
 	python3 scripts/check_floorplan.py utilization $(PARTITION_LAST_DEF) --lef $(CELL_LEFS)
 
 channel-check:
-	python3 scripts/check_floorplan.py channels $(TOP_LAST_DEF) --lef $(PARTITION_DIR)/ekf_partition.lef
+	python3 scripts/check_floorplan.py channels $(TOP_LAST_DEF) --lef $(CHECK_PARTITION_DIR)/ekf_partition.lef
 
 # shift through every chain of both levels, on the layouts' netlists with the kit's cell models
-PARTITION_SCAN_ORDER := $(PARTITION_DIR)/scan_chains.txt
-TOP_SCAN_ORDER := $(TOP_DIR)/scan_chain4.txt $(TOP_DIR)/scan_chain5.txt
+PARTITION_SCAN_ORDER = $(CHECK_PARTITION_DIR)/scan_chains.txt
+TOP_SCAN_ORDER = $(CHECK_TOP_DIR)/scan_chain4.txt $(CHECK_TOP_DIR)/scan_chain5.txt
 SCAN_NETLISTS = $(call flat_netlist,ekf_partition) $(call flat_netlist,ekf_top)
 
 .PHONY: scan-shift-partition scan-shift-top reset-x-rtl reset-x-netlist
@@ -218,19 +229,19 @@ reset-x: reset-x-rtl reset-x-netlist
 
 reset-x-rtl:
 	@mkdir -p $(CHECKS_DIR)/reset_x/rtl
-	@printf '%s\n' $(TOP_RTL) tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv scripts/reset_x_tb.sv > $(CHECKS_DIR)/reset_x/rtl/files.f
+	@printf '%s\n' $(CHECK_TOP_RTL) tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv scripts/reset_x_tb.sv > $(CHECKS_DIR)/reset_x/rtl/files.f
 	$(call check_sim,$(CHECKS_DIR)/reset_x/rtl,reset_x_tb,)
 
 reset-x-netlist:
 	python3 scripts/netlist_files.py --cells $(CELL_MODELS) --out $(CHECKS_DIR)/reset_x/netlist/files.f \
-		--netlists $(PARTITION_NETLIST) $(TOP_NETLIST) --models tb/models/fakeram_256x64.sv --bench scripts/reset_x_tb.sv
+		--netlists $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) --models tb/models/fakeram_256x64.sv --bench scripts/reset_x_tb.sv
 	$(call check_sim,$(CHECKS_DIR)/reset_x/netlist,reset_x_tb,$(NETLIST_SIM_FLAGS))
 
 # the top's timing models against flat timing of both levels on the flow's extraction, corner by corner
 # A model from another folder is checked with TOP_MODEL_DIR=FOLDER. The model comes from the same timer
 # and parasitics, so only its table interpolation can differ, and 2 ps keeps that under a quarter of the
 # top's hold slack at FF (+9.4 ps).
-TOP_VIEW_DIR = $(BUILD)/ekf_top
+TOP_VIEW_DIR = $(CHECK_TOP_DIR)
 TOP_MODEL_DIR ?= $(TOP_VIEW_DIR)
 TOP_VIEW_CORNERS ?= SS TT FF
 TOP_VIEW_TOLERANCE_PS := 2
@@ -245,8 +256,8 @@ top-views-check:
 		case $$corner in SS) libs="$(SLOW_LIBS)";; TT) libs="$(TYPICAL_LIBS)";; FF) libs="$(FAST_LIBS)";; *) libs="";; esac; \
 		rm -f $(VIEW_CHECK_DIR)/layout_$$corner.txt $(VIEW_CHECK_DIR)/model_$$corner.txt; \
 		CHECK_LIBS="$$libs" VIEW_SIDE=layout VIEW_OUT=$(VIEW_CHECK_DIR)/layout_$$corner.txt \
-		VIEWS_SDC=$(TOP_VIEW_DIR)/views.func.sdc PARTITION_NETLIST=$(BUILD)/ekf_partition/final.v \
-		TOP_NETLIST=$(TOP_VIEW_DIR)/final.v PARTITION_SPEF=$(BUILD)/ekf_partition/ekf_partition_$$corner.spef \
+		VIEWS_SDC=$(TOP_VIEW_DIR)/views.func.sdc PARTITION_NETLIST=$(CHECK_PARTITION_DIR)/final.v \
+		TOP_NETLIST=$(TOP_VIEW_DIR)/final.v PARTITION_SPEF=$(CHECK_PARTITION_DIR)/ekf_partition_$$corner.spef \
 		TOP_SPEF=$(TOP_VIEW_DIR)/ekf_top_$$corner.spef \
 		$(CHECK_TCL) scripts/top_views_check.tcl > $(VIEW_CHECK_DIR)/layout_$$corner.log 2>&1 \
 			|| tail -n 5 $(VIEW_CHECK_DIR)/layout_$$corner.log; \
@@ -265,15 +276,30 @@ print-%:
 ci:
 	bash .ci/run
 
-# whole sign-off, one level at a time, the partition first, then the project's own checks on the
-# sign-off runs' layouts. The goal fails unless both levels end SIGNOFF PASS, since an OPEN verdict
-# ends the command with status 0.
-signoff: all
+# whole sign-off of release 1.0 and of ECO 1, two runs at a time: the partitions first, then the tops,
+# whose levels check reads their partition's verdict. The project's own checks follow on both builds.
+# The goal fails unless every level ends SIGNOFF PASS, since an OPEN verdict ends the command with
+# status 0.
+SIGNOFF_PAIRS := ekf_partition:ekf_partition_eco1 ekf_top:ekf_top_eco1
+SIGNOFF_CORES := 7
+
+signoff: all eco1
+	@mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	signoff run signoff/ekf_partition.toml || status=1; \
-	signoff run signoff/ekf_top.toml || status=1; \
+	for pair in $(SIGNOFF_PAIRS); do \
+		jobs=""; \
+		for level in $${pair/:/ }; do \
+			signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_DIR)/$$level.log 2>&1 & \
+			jobs="$$jobs $$!"; \
+		done; \
+		for job in $$jobs; do wait $$job || status=1; done; \
+		for level in $${pair/:/ }; do tail -n 1 $(SIGNOFF_DIR)/$$level.log; done; \
+	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	for level in ekf_partition ekf_top; do \
-		python3 scripts/signoff_verdict.py $(BUILD)/signoff/$$level/report.json || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	for pair in $(SIGNOFF_PAIRS); do \
+		for level in $${pair/:/ }; do \
+			python3 scripts/signoff_verdict.py $(BUILD)/signoff/$$level/report.json || status=1; \
+		done; \
 	done; \
 	exit $$status

@@ -44,6 +44,8 @@ def main():
     judge = sub.add_parser("judge")
     judge.add_argument("--signoff", type=Path, required=True, help="folder of the sign-off runs")
     judge.add_argument("--estimates", type=Path, required=True, help="folder of the own estimate logs")
+    judge.add_argument("--runs", nargs=2, default=list(LIMITS), metavar=("PARTITION", "TOP"),
+                       help="names of the sign-off runs of the two levels")
     arguments = parser.parse_args()
 
     if arguments.command == "sources":
@@ -52,8 +54,8 @@ def main():
 
     failed = 0
     found = []
-    for level, limit in LIMITS.items():
-        figure = signoff_figure(arguments.signoff / level / "report.json")
+    for (level, limit), run in zip(LIMITS.items(), arguments.runs):
+        figure = signoff_figure(arguments.signoff / run / "report.json")
         origin = "sign-off, estimate with 1.5 mW a macro"
         if figure is None:
             figure = estimated_figure(arguments.estimates / f"{level}.log")

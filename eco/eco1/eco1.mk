@@ -21,3 +21,56 @@ $(ECO1_PARTITION_NETLIST): $(ECO1_SOURCE)/.patched constraints/ekf_partition.fun
 	$(call synthesize,ekf_partition,constraints/ekf_partition.func.sdc,$(ECO1_PARTITION_RTL),,$(PARTITION_PARAMETERS),0)
 
 eco1-synth: $(ECO1_PARTITION_NETLIST)
+
+# layout stage of the partition
+ECO1_PARTITION_DIR := $(ECO1_DIR)/ekf_partition
+ECO1_TOP_DIR := $(ECO1_DIR)/ekf_top
+ECO1_TOP_NETLIST := $(TOP_NETLIST)
+-include flow/eco1.mk
+
+# The top's own layout and views are release 1.0's. Its GDS takes the ECO partition's in place of the
+# released one, and its timing models are timed again on the ECO partition's netlist and parasitics.
+ECO1_TOP_KEPT := final.def final.v ekf_top.lef ekf_top_SS.spef ekf_top_TT.spef ekf_top_FF.spef views.func.sdc \
+	ekf_top.func.sdc ekf_top.shift.sdc scan_chain4.txt scan_chain5.txt
+
+$(addprefix $(ECO1_TOP_DIR)/,$(ECO1_TOP_KEPT)): $(ECO1_TOP_DIR)/%: $(TOP_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_TOP_DIR)/final.gds: flow/ekf_top/merge_gds.py $(TOP_DIR)/final.gds $(ECO1_PARTITION_DIR)/final.gds
+	@mkdir -p $(@D)
+	klayout -zz -r $< -rd top=$(TOP_DIR)/top_cells.gds -rd blocks=$(ECO1_PARTITION_DIR)/final.gds \
+		-rd black_boxes=fakeram_256x64 -rd output=$@ > $(ECO1_TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO1_TOP_DIR)/gds.log; exit 1; }
+
+$(ECO1_TOP_DIR)/ekf_top_%.lib: flow/ekf_top/timing_model.tcl $(ECO1_TOP_DIR)/final.v $(ECO1_PARTITION_DIR)/final.v \
+		$(ECO1_TOP_DIR)/ekf_top_%.spef $(ECO1_PARTITION_DIR)/ekf_partition_%.spef $(ECO1_TOP_DIR)/views.func.sdc
+	$(call layout_stage,ECO1_TOP,$<,timing_model_$*,CORNER=$* PARTITION_DIR=$(ECO1_PARTITION_DIR))
+
+.PHONY: eco1-top eco1-views eco1
+eco1-top: $(addprefix $(ECO1_TOP_DIR)/,$(ECO1_TOP_KEPT) final.gds ekf_top_SS.lib ekf_top_TT.lib ekf_top_FF.lib)
+eco1-views: eco1-partition eco1-top
+eco1: eco1-synth eco1-views
+
+# the project's own checks on the ECO build
+# The floorplan and scan-rule checks judge the placed partition, which the ECO does not change, and
+# the survivors' proofs judge release 1.0's RTL, so neither is repeated here.
+ECO1_CHECK_TARGETS := vt-share vt-share-routed withdrawn-macro flat-timing clock-insertion ir-split \
+	partition-utilization channel-check scan-shift reset-x top-views-check
+ECO1_TOP_RTL := $(shell python3 scripts/design_info.py files designs/ekf_top_eco1.json)
+
+.PHONY: eco1-checks
+eco1-checks: $(ECO1_SOURCE)/.patched
+	$(MAKE) --no-print-directory -k $(ECO1_CHECK_TARGETS) CHECKS_DIR=$(ECO1_DIR)/checks \
+		CHECK_PARTITION_RUN=ekf_partition_eco1 CHECK_TOP_RUN=ekf_top_eco1 \
+		CHECK_PARTITION_DIR=$(ECO1_PARTITION_DIR) CHECK_TOP_DIR=$(ECO1_TOP_DIR) \
+		CHECK_PARTITION_NETLIST=$(ECO1_PARTITION_NETLIST) CHECK_TOP_RTL="$(ECO1_TOP_RTL)" \
+		CHECK_PLACED_DEF=$(ECO1_PARTITION_DIR)/final.def
+
+# equivalence of the patched synthesis, or of a later netlist through it, with the patched RTL
+ECO1_EQ_NETLIST ?= $(ECO1_PARTITION_NETLIST)
+
+.PHONY: eco1-eq
+eco1-eq: $(ECO1_PARTITION_NETLIST)
+	$(MAKE) --no-print-directory eq-partition EQ_PARTITION_DIR=$(ECO1_DIR)/eq/ekf_partition \
+		EQ_PARTITION_RTL="$(ECO1_PARTITION_RTL)" EQ_SYNTH_NETLIST=$(ECO1_PARTITION_NETLIST) \
+		EQ_PARTITION_NETLIST=$(ECO1_EQ_NETLIST)
