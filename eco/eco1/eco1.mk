@@ -46,6 +46,20 @@ $(ECO1_TOP_DIR)/ekf_top_%.lib: flow/ekf_top/timing_model.tcl $(ECO1_TOP_DIR)/fin
 		$(ECO1_TOP_DIR)/ekf_top_%.spef $(ECO1_PARTITION_DIR)/ekf_partition_%.spef $(ECO1_TOP_DIR)/views.func.sdc
 	$(call layout_stage,ECO1_TOP,$<,timing_model_$*,CORNER=$* PARTITION_DIR=$(ECO1_PARTITION_DIR))
 
+# The sign-off command's frozen check refuses a final layout equal to its start, so the top's own
+# layout is compared here: its DEF and netlist with release 1.0's, and the ECO partition's abstract
+# with the one that the top was routed against.
+.PHONY: eco1-top-unchanged
+eco1-top-unchanged: $(ECO1_TOP_DIR)/final.def $(ECO1_TOP_DIR)/final.v $(ECO1_PARTITION_DIR)/ekf_partition.lef
+	@status=0; \
+	for file in final.def final.v; do \
+		cmp $(TOP_DIR)/$$file $(ECO1_TOP_DIR)/$$file || status=1; \
+	done; \
+	cmp $(PARTITION_DIR)/ekf_partition.lef $(ECO1_PARTITION_DIR)/ekf_partition.lef || status=1; \
+	if [ $$status -eq 0 ]; then echo "PASS top unchanged: final.def, final.v and the partition abstract equal release 1.0's"; \
+	else echo "FAIL top unchanged: see the differences above"; fi; \
+	exit $$status
+
 .PHONY: eco1-top eco1-views eco1
 eco1-top: $(addprefix $(ECO1_TOP_DIR)/,$(ECO1_TOP_KEPT) final.gds ekf_top_SS.lib ekf_top_TT.lib ekf_top_FF.lib)
 eco1-views: eco1-partition eco1-top
@@ -55,7 +69,7 @@ eco1: eco1-synth eco1-views
 # The floorplan and scan-rule checks judge the placed partition, which the ECO does not change, and
 # the survivors' proofs judge release 1.0's RTL, so neither is repeated here.
 ECO1_CHECK_TARGETS := vt-share vt-share-routed withdrawn-macro flat-timing clock-insertion ir-split \
-	partition-utilization channel-check scan-shift reset-x top-views-check
+	partition-utilization channel-check scan-shift reset-x top-views-check eco1-top-unchanged
 ECO1_TOP_RTL := $(shell python3 scripts/design_info.py files designs/ekf_top_eco1.json)
 
 .PHONY: eco1-checks
