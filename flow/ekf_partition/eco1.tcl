@@ -1,0 +1,137 @@
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/scan.tcl
+source flow/lib/eco.tcl
+source $::env(LAYOUT_HOOKS)
+read_db $::env(RELEASE_DIR)/final.odb
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_DIR)/flow.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M6
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set report $::env(LAYOUT_DIR)/eco1
+
+# released timing
+layout_hook_extract $platform/rcx_patterns.rules
+foreach corner $corners {
+    puts "setup at $corner, released"
+    report_check_types -scenes $corner -max_delay
+    puts "hold at $corner, released"
+    report_check_types -scenes $corner -min_delay
+}
+set flops [count_cells {^SDF}]
+
+remove_fillers
+set released {}
+foreach inst [$block getInsts] {
+    dict set released [$inst getName] 1
+}
+global_route -start_incremental
+
+# cones of the changed registers
+source $::env(ECO_CONES)
+set leaves {}
+foreach cell $eco_cells {
+    foreach {pin reference} [lindex $cell 2] {
+        if {[lindex $reference 0] ne "net"} {
+            set net [eco_net $reference]
+            dict set leaves [$net getName] $net
+        }
+    }
+}
+set parked [eco_park_wires [dict values $leaves]]
+set added {}
+foreach cell $eco_cells {
+    lassign $cell name master pins
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    foreach {pin reference} $pins {
+        [$inst findITerm $pin] connect [eco_net $reference]
+    }
+    lappend added $inst
+}
+set old_nets {}
+foreach entry $eco_data_pins {
+    lassign $entry name reference
+    set data [[$block findInst $name] findITerm D]
+    lappend old_nets [$data getNet]
+    $data disconnect
+    $data connect [eco_net $reference]
+}
+set removed [eco_sweep $old_nets]
+global_connect
+puts "cells added [llength $added]: [lmap inst $added {$inst getName}]"
+puts "cells removed [llength $removed]: $removed"
+
+# Every register of the cones is already a scan flop of the release, so the chains stay as they are.
+if {[count_cells {^SDF}] != $flops} {
+    error "scan flops went from $flops to [count_cells {^SDF}]"
+}
+
+# nets whose pins changed
+set touched {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach entry $eco_data_pins {
+    set net [[[$block findInst [lindex $entry 0]] findITerm D] getNet]
+    dict set touched [$net getName] $net
+}
+
+# new cells beside their nets, every released cell held in place
+eco_place_near $added 20
+set statuses [eco_lock $released]
+detailed_placement
+eco_unlock $statuses
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts "released wires kept on [llength [eco_restore_wires $parked]] nets that gained loads"
+write_db $::env(LAYOUT_DIR)/eco1_1_edit.odb
+
+# timing repair at both corners
+# Every released cell and every net that the edit left alone is held, so that only the cones and the
+# nets into them are sized and buffered.
+estimate_parasitics -global_routing
+foreach corner $corners {
+    puts "setup at $corner, global routes of the edit"
+    report_check_types -scenes $corner -max_delay
+    puts "hold at $corner, global routes of the edit"
+    report_check_types -scenes $corner -min_delay
+}
+set held [eco_hold $released $touched]
+global_route -start_incremental
+set parked [eco_park_wires [dict values $touched]]
+repair_design
+repair_timing -setup -setup_margin 5 -skip_cell_moves
+repair_timing -hold -hold_margin 10
+foreach object $held {
+    $object setDoNotTouch 0
+}
+set statuses [eco_lock $released]
+detailed_placement
+eco_unlock $statuses
+check_placement
+global_route -end_incremental
+puts "released wires kept on [llength [eco_restore_wires $parked]] nets after repair"
+
+estimate_parasitics -global_routing
+foreach corner $corners {
+    puts "setup at $corner, global routes after repair"
+    report_check_types -scenes $corner -max_delay
+    puts "hold at $corner, global routes after repair"
+    report_check_types -scenes $corner -min_delay
+}
+report_checks -path_delay max -through [get_pins eco1_*/Y] -fields {slew cap fanout} -digits 1 > $report.paths.rpt
+report_checks -path_delay min -through [get_pins eco1_*/Y] -digits 1 > $report.hold.rpt
+
+write_db $::env(LAYOUT_DIR)/eco1_2_repair.odb
