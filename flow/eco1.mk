@@ -62,9 +62,12 @@ eco1-partition-views: $(foreach corner,SS TT FF,$(ECO1_PARTITION_DIR)/ekf_partit
 
 eco1-partition: $(addprefix $(ECO1_PARTITION_DIR)/,final.def final.v final.gds scan_chains.txt) eco1-partition-views
 
-# logic cells from the store macros to the record register, released and after the ECO
+# logic cells from the store macros to the record register, at most four and as released
 eco1-bypass: flow/ekf_partition/bypass.tcl flow/lib/bypass_report.tcl $(PARTITION_DIR)/final.odb $(ECO1_PARTITION_DIR)/final.odb
-	@for folder in $(PARTITION_DIR) $(ECO1_PARTITION_DIR); do \
-		echo "$$folder"; \
-		FLOW_HOME=$(FLOW_HOME) KIT_DIR=$(KIT_DIR) LAYOUT_DIR=$$folder $(PNR) -exit $< 2>&1 | grep '^bypass'; \
+	@for side in release eco1; do \
+		folder=$$(if [ $$side = release ]; then echo $(PARTITION_DIR); else echo $(ECO1_PARTITION_DIR); fi); \
+		FLOW_HOME=$(FLOW_HOME) KIT_DIR=$(KIT_DIR) LAYOUT_DIR=$$folder $(PNR) -exit $< > $(ECO1_PARTITION_DIR)/bypass_$$side.log 2>&1 \
+			|| { tail -n 5 $(ECO1_PARTITION_DIR)/bypass_$$side.log; exit 1; }; \
+		echo "$$folder"; grep '^bypass' $(ECO1_PARTITION_DIR)/bypass_$$side.log; \
 	done
+	@diff <(grep '^bypass' $(ECO1_PARTITION_DIR)/bypass_release.log) <(grep '^bypass' $(ECO1_PARTITION_DIR)/bypass_eco1.log)

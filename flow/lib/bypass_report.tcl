@@ -29,7 +29,7 @@ proc bypass_depth {net memo_name} {
     return $depth
 }
 
-proc report_bypass_depth {pattern} {
+proc report_bypass_depth {pattern most} {
     set memo {}
     set counts {}
     set worst {-1 -1 none}
@@ -49,4 +49,7 @@ proc report_bypass_depth {pattern} {
             [dict get $counts $key] $gates $cells]
     }
     puts "bypass most logic cells [lindex $worst 0] ([lindex $worst 1] in all), at [string map {\\ {}} [lindex $worst 2]]"
+    if {[lindex $worst 0] > $most} {
+        error "[lindex $worst 0] logic cells of bypass, over $most"
+    }
 }
