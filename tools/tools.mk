@@ -37,23 +37,28 @@ $(BUILD)/synth/units_fma%/ekf_partition.v: $(PARTITION_RTL) constraints/ekf_part
 # Each run of the bench is built and run from the project root, as the cases are read from there.
 SIM_FILES = $(TOP_RTL) $(wildcard tb/models/*.sv) $(BENCH_FILES)
 
-.PHONY: sim
-sim: $(SIM_FILES)
-	@mkdir -p $(BUILD)/sim
-	@printf '%s\n' $(SIM_FILES) > $(BUILD)/sim/files.f
-	@failed=0; \
-	while read -r run; do \
+# every run of a design's bench, each with a line pass or FAIL in verdicts.txt of the log folder
+# arguments: log folder, sources, design description
+define bench_runs
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) > $(1)/files.f
+	@while read -r run; do \
 		name=$$(echo "$$run" | sed -e 's/^+//' -e 's/[^A-Za-z0-9=_]/_/g'); \
-		$(SIM) sim -f $(BUILD)/sim/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(SIM_THREADS) \
-			$$run +period_ns=$(CORE_PERIOD_NS) > $(BUILD)/sim/$$name.log 2>&1; \
+		$(SIM) sim -f $(1)/files.f --top $$(python3 scripts/design_info.py bench-top $(3)) --timescale 1ns/1ps \
+			--threads $(SIM_THREADS) $$run +period_ns=$(CORE_PERIOD_NS) > $(1)/$$name.log 2>&1; \
 		status=$$?; \
-		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BUILD)/sim/$$name.log)" = "BENCH PASS" ]; then \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/$$name.log)" = "BENCH PASS" ]; then \
 			echo "pass $$run"; \
 		else \
-			echo "FAIL $$run (exit $$status, $(BUILD)/sim/$$name.log)"; failed=$$((failed + 1)); \
+			echo "FAIL $$run (exit $$status, $(1)/$$name.log)"; \
 		fi; \
-	done < <(python3 scripts/design_info.py plusargs designs/ekf_top.json); \
-	test $$failed -eq 0
+	done < <(python3 scripts/design_info.py plusargs $(3)) | tee $(1)/verdicts.txt
+endef
+
+.PHONY: sim
+sim: $(SIM_FILES)
+	$(call bench_runs,$(BUILD)/sim,$(SIM_FILES),designs/ekf_top.json)
+	@! grep -q '^FAIL' $(BUILD)/sim/verdicts.txt
 
 # equivalence of the partition's last netlist with its RTL, scan held off
 # The RTL is proved against the synthesized netlist with the synthesis stages as hints, and that netlist
