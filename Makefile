@@ -31,6 +31,7 @@ PARTITION_NETLIST := $(BUILD)/synth/ekf_partition/ekf_partition.v
 TOP_NETLIST := $(BUILD)/synth/ekf_top/ekf_top.v
 
 include tools/tools.mk
+include tools/survivors.mk
 -include flow/layout.mk
 include eco/eco1/eco1.mk
 
