@@ -31,7 +31,7 @@ $(ECO1_PARTITION_DIR)/eco1_2_repair.odb: flow/ekf_partition/eco1.tcl flow/lib/ec
 	$(call layout_stage,ECO1_PARTITION,$<,eco1,$(ECO1_STAGE) ECO_CONES=$(ECO1_PARTITION_DIR)/cones.tcl)
 
 $(addprefix $(ECO1_PARTITION_DIR)/,final.odb final.def final.v scan_chains.txt) &: flow/ekf_partition/eco1_route.tcl \
-		$(ECO1_PARTITION_DIR)/eco1_2_repair.odb
+		flow/lib/eco.tcl $(ECO1_PARTITION_DIR)/eco1_2_repair.odb
 	$(call layout_stage,ECO1_PARTITION,$<,eco1_route,$(ECO1_STAGE))
 
 # views, each corner in a session of its own

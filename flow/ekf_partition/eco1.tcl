@@ -1,5 +1,4 @@
 source flow/lib/setup.tcl
-source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/eco.tcl
 source $::env(LAYOUT_HOOKS)
@@ -15,12 +14,7 @@ set report $::env(LAYOUT_DIR)/eco1
 
 # released timing
 layout_hook_extract $platform/rcx_patterns.rules
-foreach corner $corners {
-    puts "setup at $corner, released"
-    report_check_types -scenes $corner -max_delay
-    puts "hold at $corner, released"
-    report_check_types -scenes $corner -min_delay
-}
+report_corner_slacks "released"
 set flops [count_cells {^SDF}]
 
 remove_fillers
@@ -102,12 +96,7 @@ write_db $::env(LAYOUT_DIR)/eco1_1_edit.odb
 # Every released cell and every net that the edit left alone is held, so that only the cones and the
 # nets into them are sized and buffered.
 estimate_parasitics -global_routing
-foreach corner $corners {
-    puts "setup at $corner, global routes of the edit"
-    report_check_types -scenes $corner -max_delay
-    puts "hold at $corner, global routes of the edit"
-    report_check_types -scenes $corner -min_delay
-}
+report_corner_slacks "global routes of the edit"
 set held [eco_hold $released $touched]
 global_route -start_incremental
 set parked [eco_park_wires [dict values $touched]]
@@ -125,12 +114,7 @@ global_route -end_incremental
 puts "released wires kept on [llength [eco_restore_wires $parked]] nets after repair"
 
 estimate_parasitics -global_routing
-foreach corner $corners {
-    puts "setup at $corner, global routes after repair"
-    report_check_types -scenes $corner -max_delay
-    puts "hold at $corner, global routes after repair"
-    report_check_types -scenes $corner -min_delay
-}
+report_corner_slacks "global routes after repair"
 report_checks -path_delay max -through [get_pins eco1_*/Y] -fields {slew cap fanout} -digits 1 > $report.paths.rpt
 report_checks -path_delay min -through [get_pins eco1_*/Y] -digits 1 > $report.hold.rpt
 

@@ -2,6 +2,7 @@ source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/clock_report.tcl
 source flow/lib/scan.tcl
+source flow/lib/eco.tcl
 source $::env(LAYOUT_HOOKS)
 read_db $::env(LAYOUT_DIR)/eco1_2_repair.odb
 set ::clock_tree_built 1
@@ -32,12 +33,7 @@ write_verilog $::env(LAYOUT_DIR)/final.v
 # routed timing at both corners
 layout_hook_extract $platform/rcx_patterns.rules
 report_clock_arrivals core_clk
-foreach corner $corners {
-    puts "setup at $corner, routed"
-    report_check_types -scenes $corner -max_delay
-    puts "hold at $corner, routed"
-    report_check_types -scenes $corner -min_delay
-}
+report_corner_slacks "routed"
 report_checks -path_delay max -through [get_pins eco1_*/Y] -fields {slew cap fanout} -digits 1 > $report.paths.rpt
 report_checks -path_delay min -through [get_pins eco1_*/Y] -digits 1 > $report.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt

@@ -201,3 +201,12 @@ proc eco_restore_wires {parked} {
     }
     return $restored
 }
+
+proc report_corner_slacks {stage} {
+    foreach corner $::corners {
+        puts "setup at $corner, $stage"
+        report_check_types -scenes $corner -max_delay
+        puts "hold at $corner, $stage"
+        report_check_types -scenes $corner -min_delay
+    }
+}
