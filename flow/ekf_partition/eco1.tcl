@@ -101,7 +101,7 @@ set held [eco_hold $released $touched]
 global_route -start_incremental
 set parked [eco_park_wires [dict values $touched]]
 repair_design
-repair_timing -setup -setup_margin 5 -skip_cell_moves
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 foreach object $held {
     $object setDoNotTouch 0
