@@ -56,4 +56,24 @@ reason = "the generated microcode reads no register word above 77 and the partit
 [frozen]
 start = "build/ekf_partition/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the partition's ports, pins, outline and clock tree stay as released so that the top takes the ECO's views without a change of its own, and only cells of the changed registers' cones are added, resized or removed"
+except = ["_43610_", "_43613_", "_43614_", "rebuffer4874", "rebuffer6640", "rebuffer6641"]
+reason = "the partition's ports, pins, outline and clock tree stay as released so that the top takes the ECO's views without a change of its own, and only cells of the changed registers' cones are added, resized or removed. The excepted cells drive nothing once the new cones are in, so the ECO removes them: the released drivers of the data pins of u_sequencer.write_data[880], [882] and [883] (_43610_, _43613_, _43614_), and the buffer and inverter pair (rebuffer4874, rebuffer6640, rebuffer6641) that carried the old valid bit to u_result.res_data[224] and write_data[880]"
+
+# The patch changes the data cones of four existing flops (write_data[883:882], write_data[880] and
+# res_data[224]). Each cone is bounded at ten new cells with its repair buffers and at two removed
+# ones, every released cell stays in place, and each new or removed cell touches at most four nets.
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 8
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 192
