@@ -296,9 +296,11 @@ cause  condition
 ====== ===================================================================
 
 What each fault writes to the record is given in the specification
-(section Faults). In short, no fault ever stores a value that is not finite,
-an initialization fault leaves the record invalid, and an update fault keeps
-the track valid.
+(section Faults). In short, no fault ever stores a value that is not finite
+and an initialization fault leaves the record invalid. An update fault keeps
+the track valid in release 1.0. Release 1.1 drops the track at its third
+update fault of cause 4, 5 or 6 without a successful update or an
+initialization between them (section Track record).
 
 
 Parameter set
@@ -361,7 +363,9 @@ long as they agree with each other (metres, seconds and pixels are usual).
      - initial velocity variance
 
 The words are not checked. A parameter that is not finite makes the updates
-that use it fault until a corrected set has been committed.
+that use it fault until a corrected set has been committed. In release 1.1
+a measurement noise or camera term that is not finite also drops the tracks
+that are measured in three frames under it (section Track record).
 
 
 AHB register map
@@ -852,7 +856,15 @@ cleared to zero (not valid) by the clear that follows a core reset.
      - fault
      - the last update of this record faulted (specification, section
        Faults)
-   * - [895:882]
+   * - [883:882]
+     - fault run
+     - release 1.1: 0 after an initialization or a successful update, plus
+       one for an update fault of cause 4, 5 or 6, as read after cause 3. The
+       update that writes 3 also writes valid 0, so the track is dropped and
+       its next measurement initializes it. A measurement noise or camera term
+       that is not finite gives cause 5 or 6, so a parameter set with one drops
+       every track measured in three frames under it. Zero in release 1.0.
+   * - [895:884]
      - zero
      -
 

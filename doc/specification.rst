@@ -319,10 +319,46 @@ codes are those of the result word.
      - update, an updated state or covariance term not finite
      - predicted state and covariance
 
-After an update fault the record stays valid, its age is still counted up,
-and its fault flag is set. A successful update clears the flag. An
-initialization fault leaves the record invalid, so the next measurement of
-that track initializes it again.
+After an update fault the age is still counted up and the fault flag is
+set, and a successful update clears the flag. In release 1.0 the record
+stays valid after every update fault. An initialization fault leaves the
+record invalid, so the next measurement of that track initializes it again.
+
+Release 1.1 (ECO 1) drops a track that keeps failing. Record bits 883:882
+hold the track's fault run, which each slot writes as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - outcome
+     - fault run written
+   * - initialization, with or without a fault
+     - 0
+   * - update without a fault
+     - 0
+   * - update fault of cause 3
+     - as read
+   * - update fault of cause 4, 5 or 6
+     - as read plus one
+
+Cause 3 leaves the run as read because it writes the record back
+unchanged, so that tracks carry on once a finite ego motion is committed.
+An update fault of cause 4, 5 or 6 that reads a run of 2 writes the record
+with valid 0 and run 3, and with the words, age and fault flag that the
+table of causes gives. The result word of that update has valid 0, fault 1
+and the cause, in the format of release 1.0. The next measurement of the
+track initializes it, as for any record that is not valid, so a valid record
+never holds a run of 3. The records cleared after a core reset start with a
+run of 0.
+
+A measurement noise term (``r_u``, ``r_v``, ``r_d``) or a camera term
+(``fx``, ``fy``, ``cx``, ``cy``, ``fb``) that is not finite gives cause 5 or
+6 in every update that passes the checks of causes 3 and 4. A parameter set
+with such a term therefore drops every track that is measured in three
+frames under it. A rotation, translation, ``dt`` or process noise term that
+is not finite gives cause 3 instead, which keeps every track and its run, and
+the tracks resume from their stored state once a finite set is committed.
 
 Track store and the memory release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
