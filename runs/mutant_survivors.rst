@@ -4,12 +4,15 @@ Surviving mutants of the partition
 The partition's draw of 30 mutants (``signoff run signoff/ekf_partition.toml --only mutants``) is
 caught 25 times against a bar of 26. The five survivors (2, 9, 21, 27 and 29) were checked here in
 two ways: every output of ``ekf_top`` was compared in every cycle between the RTL and each mutant over
-the twelve bench runs, and the two survivors that a single-frame comparison can decide were proved
-with the equivalence checker. The RTL and the sign-off configuration were not changed.
+the twelve bench runs (``make survivor-outputs``), and the two survivors that a single-frame
+comparison can decide were proved with the equivalence checker (``make survivor-proofs``). The RTL
+and the sign-off configuration were not changed.
 
-Each mutant is written as a patch of ``rtl/`` in ``tests/cases/survivors/``, applied to a copy. A
-patch changes the module, so the mutant sits in all eight partitions, where the sign-off command
-mutates ``u_part0`` alone.
+Each mutant is written as a patch of ``rtl/`` in ``tests/cases/survivors/``, applied to a copy under
+``build/``. A patch changes the module, so the comparison confines it to ``u_part0``, as the sign-off
+command draws it: ``scripts/survivor_copy.py`` renames every module of the patched partition and
+points only ``u_part0`` of a copy of ``ekf_top`` at the renamed partition. The other seven partitions
+and the rest of the top are compiled from ``rtl/``. The proofs take the patched unit on its own.
 
 ============  =============================================================================
 patch         change
@@ -45,44 +48,95 @@ setting was not kept.
 Outputs in every cycle
 ----------------------
 
-The bench (``tb/ekf_tb.sv``, unchanged) ran under a wrapper in the build folder that wrote every
-output of ``ekf_top`` (``meas_ready``, ``res_valid``, ``res_data``, ``ahb_readyout``, ``ahb_resp``,
-``ahb_rdata``, ``scan_out``) at each falling edge of ``core_clk`` and of ``fabric_clk``, where the bench
-samples, and again at every change with its time. All twelve runs of ``designs/ekf_top.json`` ran in
-Verilator 5.046 on the RTL and on each survivor, with ``+verilator+seed+1`` and the plusargs of the
-design file, and the logs were compared line by line.
+``make survivor-outputs`` (``tools/survivors.mk``) runs the twelve runs of ``designs/ekf_top.json``
+with their plusargs on the RTL and on each survivor and control. The bench (``tb/ekf_tb.sv``,
+unchanged) runs under a wrapper (``tests/cases/survivors/output_log.sv``) that writes every output of
+``ekf_top`` (``meas_ready``, ``res_valid``, ``res_data``, ``ahb_readyout``, ``ahb_resp``,
+``ahb_rdata``, ``scan_out``) with both cycle counts at each falling edge of ``core_clk`` and of
+``fabric_clk``, where the bench samples, again at every change with its time, and a closing line
+when the run ends. ``scripts/survivor_outputs.py`` compares the log of each mutant with the RTL's
+line by line and prints a table with the first differing line of each run.
 
-No output bit differed in any cycle of any run, whether the bench judges it there or not, and every
-run ended ``BENCH PASS``. The changed logic of three survivors is reached: ``faults`` has two
-initializations that end with cause 2 (survivor 2) and flushes the reciprocals of +inf and 2^127
-(survivor 9), and every slot of every run passes cycle 66 (survivor 27). Whether the changed term of
-survivor 21 was ever active was not recorded, and the case of survivor 29 (a pop with an empty
-intake) is not reachable by the argument of ``tb/README.rst``. Since no survivor changes a bit that
-the bench leaves unjudged, no check was added to the bench and nothing was added to the interface
-specification.
+The goal fails when a build fails, when a run exits non-zero or prints no single verdict, when a log
+is empty or has no closing line, when a run of the RTL does not end ``BENCH PASS``, when a survivor
+differs from the RTL in any run, and when a control differs in none. It runs four variants at a time
+(``SURVIVOR_JOBS``), each on one core. The simulator is chosen with ``SURVIVOR_SIMULATOR``:
 
-================  ==========  ==========  ==========  ==========  ==========
-run               2           9           21          27          29
-================  ==========  ==========  ==========  ==========  ==========
-``workload``      none        none        none        none        none
-``frame64``       none        none        none        none        none
-``random256``     none        none        none        none        none
-``backpressure``  none        none        none        none        none
-``same_track``    none        none        none        none        none
-``core_reset``    none        none        none        none        none
-``fabric_reset``  none        none        none        none        none
-``commit``        none        none        none        none        none
-``copy_reset``    none        none        none        none        none
-``faults``        none        none        none        none        none
-``ahb_reset``     none        none        none        none        none
-``cancel``        none        none        none        none        none
-================  ==========  ==========  ==========  ==========  ==========
+===========  ===========================================  ==================================================
+setting      simulator                                    registers and memories that no reset sets
+===========  ===========================================  ==================================================
+``signoff``  Verilator 5.046, in which the sign-off       random, drawn from ``SURVIVOR_SEED`` (default 1),
+(default)    command runs the bench                       the same values in the RTL and the mutant
+``team``     the team's simulator (``tools/README.rst``)  unknown, in four states, whatever the seed
+===========  ===========================================  ==================================================
 
-The same comparison sees a change where one exists. With ``control_09`` the log of ``faults`` differs
-from the RTL's in 15,447 of its 30,634 lines, first in ``res_data`` sampled at core cycle 7,879, where
-the bench also fails (``result 13 of partition 0 differs in x0 x1 x2``). ``frame64``,
-which flushes no reciprocal, shows no difference with that control.
+The goal ran three times at commit d244800, beside other jobs, with at most four cores in use:
 
+=================================================  ====  ===========  ========  ========
+command                                            seed  wall time    CPU time  verdict
+=================================================  ====  ===========  ========  ========
+``make survivor-outputs``                          1     10 min 26 s  39.4 min  PASS
+``make survivor-outputs SURVIVOR_SEED=2``          2     9 min 7 s    33.5 min  PASS
+``make survivor-outputs SURVIVOR_SIMULATOR=team``  1     2 min 2 s    6.6 min   PASS
+=================================================  ====  ===========  ========  ========
+
+In all three every run of the RTL and of every survivor ended ``BENCH PASS``, and no output bit of any
+survivor differed in any line, whether the bench judges it there or not. The table is that of seed 1,
+and seed 2 gave the same:
+
+================  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+run               survivor_02  survivor_09  survivor_21  survivor_27  survivor_29  control_09   control_21
+================  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+``workload``      none         none         none         none         none         none         none
+``frame64``       none         none         none         none         none         none         none
+``random256``     none         none         none         none         none         none         none
+``backpressure``  none         none         none         none         none         none         none
+``same_track``    none         none         none         none         none         none         none
+``core_reset``    none         none         none         none         none         none         none
+``fabric_reset``  none         none         none         none         none         none         none
+``commit``        none         none         none         none         none         none         none
+``copy_reset``    none         none         none         none         none         none         none
+``faults``        none         none         none         none         none         line 12010   none
+``ahb_reset``     none         none         none         none         none         none         none
+``cancel``        none         none         none         none         none         none         line 4969
+================  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+
+The team's simulator logs one more change at the start, where the outputs leave the unknown state, so
+its first differing lines are 12011 and 4970, at the same times.
+
+The comparison sees a change where one exists. With ``control_09`` the log of ``faults`` differs from
+the RTL's in 15,447 of its 30,637 lines, first in ``res_data`` just after core cycle 7,878, and the
+bench fails at the next sample (``result 13 of partition 0 differs in x0 x1 x2`` at cycle 7,879).
+With ``control_21`` the log of ``cancel`` differs in 1,640 of its 8,147 lines, first after core cycle
+3,288 (``result 5 of partition 0 differs in x3 x4 x5``). No other run shows either control. The goal,
+and the comparison alone on a copy of a finished folder, were seen to fail on bad input
+(``tools/logs/survivor_outputs.txt``):
+
+==========================================================  ==============================================
+input                                                       message
+==========================================================  ==============================================
+``control_21`` given as a survivor                          ``FAIL control_21: differs from the RTL in
+                                                            cancel``, ``SURVIVOR OUTPUTS FAIL``
+a patch of ``ekf_recip.sv`` with a ``}`` dropped            the build's syntax error, goal stopped
+a finished folder with one log cut to 500 lines             ``output log cut short, no end line``
+the same with an emptied log                                ``output log missing or empty``
+the same with a run's exit status set to 134                ``exit 134``
+the same with a run of the RTL turned to ``BENCH FAIL``     ``the reference run ends BENCH FAIL``
+==========================================================  ==============================================
+
+The first comparison, made before the goal existed, ran the same twelve runs in Verilator alone with
+``+verilator+seed+1``, a zero start and each mutant in all eight partitions. It found no difference
+either, and ``control_09`` differed from the RTL in 15,447 of the 30,634 lines of ``faults``, first in
+``res_data`` sampled at core cycle 7,879. With seed 1 the logs of the RTL were the same byte for byte
+whether its C++ was built with the compiler's default optimization or without it, as the goal builds
+it.
+
+The changed logic of three survivors is reached: ``faults`` has two initializations that end with
+cause 2 (survivor 2) and flushes the reciprocals of +inf and 2^127 (survivor 9), and every slot of
+every run passes cycle 66 (survivor 27). Whether the changed term of survivor 21 was ever active was
+not recorded, and the case of survivor 29 (a pop with an empty intake) is not reachable by the
+argument of ``tb/README.rst``. Since no survivor changes a bit that the bench leaves unjudged, no
+check was added to the bench and nothing was added to the interface specification.
 
 Proofs
 ------
@@ -134,12 +188,17 @@ one frame, because each needs a property of the reachable states:
   slot;
 * 29 needs the intake to hold the marker at its head while the sequencer waits.
 
-Two sequential attempts were made with harnesses kept only in the build folder, so they cannot be
-repeated from the checkout. The sequential FMA against survivor 21 (300 s) and the intake with its
-sequencer against survivor 29, from reset (600 s, run twice, the second time with the unreset
-registers chosen after the reset), all ended without an answer (exit 2), with no relation found
-between the registers.
+Sequential proofs of 21 and 29 gave no answer, so they are no make goals and their harnesses are not
+in the checkout. The FMA alone against survivor 21 ended without an answer (exit 2) from any start
+(300 s on one thread) and again with its first four cycles left unjudged (348 s on four threads). Its
+stage 3 registers can hold another anticipated shift than the RTL's, and the checker finds no
+relation between the registers of the two designs. The intake with its sequencer against survivor
+29, from reset, ended the same way three times with 600 s each: the second time with the unreset
+registers chosen after the reset, and the third on four threads with the harness written again from
+the partition's wiring (the same 2,950 registers). The verdict lines are in
+``tools/logs/survivor_sequential.txt``.
 
-The simulations ran in Verilator only, not in the team's simulator, and only with the runs' own seed
-and a zero initial state. The mutants were compared in all eight partitions at once, not in
-``u_part0`` alone as the sign-off command draws them.
+The comparison covers the stimulus of the twelve runs alone, with the bench's own random gaps and
+ready pattern at their default seed. It ran in Verilator with seeds 1 and 2 and in four states in the
+team's simulator. Other seeds, the sign-off command's all-ones start and gate-level netlists were not
+run, and a zero start only in the first comparison.
