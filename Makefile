@@ -75,7 +75,7 @@ CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 CHECK_TARGETS := vt-share withdrawn-macro floorplan-check scan-check flat-timing clock-insertion ir-split \
-	partition-utilization channel-check scan-shift reset-x top-views-check survivor-proofs
+	partition-utilization channel-check scan-shift reset-x top-views-check survivor-proofs survivor-outputs
 .PHONY: $(CHECK_TARGETS)
 
 # every check runs, and the target fails if one did
