@@ -43,7 +43,7 @@ default       624 / 3120  0       384,739        16     whole run, commit 70db9a
 ``--seed 2``  624 / 3120  0       385,183        16     ``--only drc``, 1,759 s
 ``--seed 3``  624 / 3120  0       385,663        16     ``--only drc``, 3,303 s
 ``--seed 4``  624 / 3120  0       388,216        16     ``--only drc``, 4,995 s
-``--seed 5``  stopped     -       -              -      stopped for the release run
+``--seed 5``  624 / 3120  0       393,650        16     ``--only drc``, 5,343 s
 ============  ==========  ======  =============  =====  ==========================
 
 The top's GDS holds the partitions' own, so each window of the top that falls on a partition checks
@@ -53,6 +53,12 @@ spine, then M1.S.2, LIG.S.4-5, M4.S.5 and M5.S.5. The third draw took nearly twi
 second because layout and simulation jobs shared the machine. The windows of the top's draws were
 not located, so their overlap is not known.
 
-The top's fifth draw was stopped after about 35 minutes, without a verdict, so that the release run
-had the machine, and it has not been run again. No draw of either level judged a marker, so nothing
-in the flow was changed.
+The top's fifth draw was first stopped after about 35 minutes, without a verdict, so that the release
+run had the machine. It ran again to the end on the release build of commit 266eec8, with ``-j 6``
+beside the layout and bench jobs of ECO 1, and took 1 hour 29 minutes with a peak of 4.6 GB::
+
+    PASS  drc          3 of 3 items passed, 5343 s
+            note: the deck ran on 624 of the die's 3120 windows; --seed draws others
+            note: 393650 markers lie in 16 rules that stock blocks break too, and are not judged
+
+No draw of either level judged a marker, so nothing in the flow was changed.
