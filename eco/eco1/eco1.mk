@@ -88,3 +88,6 @@ eco1-eq: $(ECO1_PARTITION_NETLIST)
 	$(MAKE) --no-print-directory eq-partition EQ_PARTITION_DIR=$(ECO1_DIR)/eq/ekf_partition \
 		EQ_PARTITION_RTL="$(ECO1_PARTITION_RTL)" EQ_SYNTH_NETLIST=$(ECO1_PARTITION_NETLIST) \
 		EQ_PARTITION_NETLIST=$(ECO1_EQ_NETLIST)
+
+# the ECO's cases and bench runs
+include eco/eco1/bench.mk
