@@ -54,6 +54,30 @@ The abstract's signal pins are on M5 and are extended over the partition's own w
 It obstructs V4 over the whole partition, because the partition drops its own V4 cut onto each pin
 just inside the edge, and a via of the top's router beside it breaks the cut spacing.
 
+Release 1.1 (ECO 1) changes the partition's function only. ``make eco1`` builds its views under
+``build/eco1/``, with the same names as above, from release 1.0's routed databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - release 1.1
+   * - partition GDS, netlist, timing models, parasitics, constraints
+     - ``eco1/ekf_partition/``, written from the ECO's routed database
+   * - partition abstract
+     - ``eco1/ekf_partition/ekf_partition.lef``, byte for byte release 1.0's (``make eco1-lef-check``)
+   * - top GDS
+     - ``eco1/ekf_top/final.gds``, release 1.0's top with the ECO partition's GDS merged
+   * - top timing models
+     - ``eco1/ekf_top/ekf_top_SS.lib``, ``_TT.lib``, ``_FF.lib``, timed on the ECO partition's
+       netlist and parasitics
+   * - top abstract, netlist, parasitics and constraints
+     - release 1.0's, copied to ``eco1/ekf_top/`` (``make eco1-top-unchanged`` compares them)
+
+The partition's ports, pins, outline, placement and clock tree are those of release 1.0, so the SoC
+takes the partition's new GDS and Liberty without a change to its own floorplan or wiring.
+
 No netlist, DEF or GDS of either level contains the withdrawn ``fakeram_256x128``, which
 ``make withdrawn-macro`` checks. The store macro ``fakeram_256x64`` has a typical timing view only,
 which the constraints derate by 10% early and late at every corner. Every timing figure of a path
