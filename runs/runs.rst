@@ -291,3 +291,33 @@ macros over the core. The record of each run is named in the last column.
      - 0 judged
      - 1030.3 x 290.8 um die
      - ``release.rst`` (SIGNOFF OPEN: levels; IR 1.16% and 1.23%; every project check passes)
+   * - 266eec8
+     - top
+     - DRC draw ``--seed 5`` on the release build
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
+     - ``drc_draws.rst``
+   * - d244800
+     - partition
+     - surviving mutants' outputs in every cycle, ``make survivor-outputs``, seeds 1 and 2
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutant_survivors.rst`` (no survivor changes an output bit, both controls caught)
+   * - 26a1ad0
+     - partition
+     - ECO 1 stage on release 1.0's routed database, sign-off groups logic, layout and timing
+     - +53.4
+     -
+     - +7.5
+     - 0
+     - 0
+     - 248.1 x 125.3 um die, 20 cells added, 6 removed
+     - ``eco1_partition.rst``
