@@ -1,0 +1,115 @@
+ECO 1
+=====
+
+ECO 1 (release 1.1) adds the fault run to the partition's track record, record bits 883:882, and
+drops a track at its third update fault of cause 4, 5 or 6 (Quinault-EKF specification, section
+Faults). The released sources stay as they are. ``make eco1-source`` copies ``rtl/``, ``tb/`` and
+``model/`` to ``build/eco1/source`` and applies the patches of this folder in name order:
+
+===============  ============================================================================
+patch            changes
+===============  ============================================================================
+``model.patch``  the reference model with the fault run (``Record.run``, ``WRITE_BACK``), a
+                 hand-worked run in the self-check of ``model.ekf_program``, and the ECO's
+                 cases in ``model.cases``
+``rtl.patch``    ``ekf_pkg`` and ``ekf_sequencer``
+``tb.patch``     the ECO's cases in the bench runs ``faults`` and ``core_reset``
+===============  ============================================================================
+
+The goals of ``bench.mk`` need ``eco1.mk`` and the simulator recipes of ``tools/tools.mk``, so the
+Makefile includes it after ``eco1.mk``:
+
+========================  ===================================================================
+goal                      does
+========================  ===================================================================
+``eco1-cases``            writes ``tests/cases`` with the patched model
+``eco1-cases-check``      runs the patched model's self-check and compares every case, the
+                          released ones included, with the committed files
+``eco1-sim``              every run of ``designs/ekf_top_eco1.json`` in the team's simulator
+``eco1-sim-control``      the same runs with the released RTL and the patched bench and model,
+                          which must fail ``faults`` and ``core_reset`` and pass the others
+========================  ===================================================================
+
+``ECO1_BENCH_DIR`` moves the logs of the last two goals (default ``build/eco1``).
+
+
+Cases
+-----
+
+The patched model writes the released cases unchanged, since no track of theirs reaches a third
+counted fault, so the released runs keep their expectations on the patched RTL. The ECO's cases are
+in ``tests/cases/eco1`` and start from a reset bank like every case. Each builder checks the cause,
+valid and initialization bits of its scenario tracks and stops with an error when one differs from
+what the case was built for.
+
+``eco1/faults`` has one healthy track in every partition and these tracks on partition 0, of which
+the last is on partition 1:
+
+================  =====================================================================================
+track             sequence
+================  =====================================================================================
+consecutive (24)  initialized far away, then four measurements in consecutive slots: depth faults
+                  (cause 4) with runs 1 and 2, a third that drops it, and one that initializes it again,
+                  every read taking the record through the write-back bypass
+dropped (8)       three depth faults and then a measurement that initializes it, the slots of partition
+                  0 alternating between tracks so that each record comes from the store
+recovering (16)   two faults of NaN or infinite measurements (cause 6), a successful update, and then
+                  three more faults, of which the third drops it
+renewed (32)      two depth faults, a measurement with the new-track bit on the run of 2, and three
+                  depth faults, of which the third drops it
+kept (40)         two depth faults, three frames of a NaN rotation (cause 3, run kept at 2), and then a
+                  depth fault under the finite set, which drops it
+partial (9)       measured in the first and third of three frames under a NaN noise term (cause 5),
+                  and updated without a fault under the finite set that follows
+================  =====================================================================================
+
+After the three frames of a NaN rotation every healthy track resumes from its stored record. Three
+frames under a NaN ``r_u`` (cause 5) drop every healthy track, and three under an infinite ``cx``
+(cause 6) drop them again after they have been initialized under the finite set.
+
+``eco1/reset_before`` leaves two tracks on partition 0 with depth faults and two on partition 2
+with NaN measurements, at runs of 1 and 2. ``eco1/reset_after`` measures the same tracks after a
+core reset without the new-track bit, so each is initialized from its cleared record, and then
+faults three times, the third fault dropping it.
+
+
+Bench
+-----
+
+The patched bench keeps the twelve runs and their names. ``faults`` goes on after its released
+part with a core reset, and then runs ``eco1/faults`` from the cleared store. It fails when the
+case drops no track with one of the causes 4, 5 and 6. ``core_reset`` goes on after
+``after_reset`` with a core reset, ``eco1/reset_before``, another core reset with those tracks in
+the middle of their fault runs, and ``eco1/reset_after``. Each core reset starts with every result
+of the case before it taken and ends when STATUS bit 2 reads clear. Every result is compared bit for
+bit with the model, as in the released runs.
+
+Every run passes on the patched RTL, in the sign-off command's simulator and in the team's
+(``make eco1-sim``). ``faults`` takes 45,318 core cycles instead of 20,270 and ``core_reset``
+13,071 instead of 5,847. The other runs take the cycles of release 1.0, ``workload`` with an update
+interval of 512 cycles over every pair.
+
+On the released RTL (``make eco1-sim-control ECO1_BENCH_DIR=build/h_bench/eco1``) the ten runs
+without ECO cases pass and ``faults`` and ``core_reset`` fail on the results that the ECO changes
+(the first lines of each):
+
+.. code-block:: text
+
+   error at core cycle 12489: result 6 of partition 0 differs in valid
+   error at core cycle 12492: result 6 of partition 2 differs in valid
+   error at core cycle 25093: result 8 of partition 0 differs in valid
+   error at core cycle 25605: result 9 of partition 0 differs in x0 x1 x2 age init fault cause
+   error at core cycle 30213: result 18 of partition 0 differs in valid
+   error at core cycle 31749: result 21 of partition 0 differs in x0 x1 x2 age init fault cause
+   error at core cycle 34309: result 26 of partition 0 differs in valid
+   error at core cycle 34821: result 27 of partition 0 differs in valid
+   error at core cycle 39142: result 35 of partition 0 differs in valid
+
+The first two lines are from ``core_reset`` (the third faults of ``eco1/reset_after``, which the
+released RTL does not drop), the others from ``faults``: the consecutive track's drop and its initialization through the bypass (results 8
+and 9 of partition 0), the dropped track's drop and initialization (18 and 21), the recovering and
+renewed tracks' drops (26 and 27), and the kept track's drop after the NaN rotation (35). The drops
+under the NaN noise term follow in every partition, and the run stops at the error limit of 40 in
+the frame after them. The released RTL keeps every track valid, so this shows that the checks see a
+missing drop. A drop that comes too early, from a run that a successful update, an initialization or
+a core reset fails to clear, is left to the sign-off command's mutants.
