@@ -278,7 +278,8 @@ ci:
 	bash .ci/run
 
 # whole sign-off of release 1.0 and of ECO 1, two runs at a time: the partitions first, then the tops,
-# whose levels check reads their partition's verdict. The project's own checks follow on both builds.
+# whose levels check reads their partition's verdict. The project's own checks follow on both builds,
+# side by side.
 # The goal fails unless every level ends SIGNOFF PASS, since an OPEN verdict ends the command with
 # status 0.
 SIGNOFF_PAIRS := ekf_partition:ekf_partition_eco1 ekf_top:ekf_top_eco1
@@ -296,8 +297,13 @@ signoff: all eco1
 		for job in $$jobs; do wait $$job || status=1; done; \
 		for level in $${pair/:/ }; do tail -n 1 $(SIGNOFF_DIR)/$$level.log; done; \
 	done; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory checks > $(SIGNOFF_DIR)/checks.log 2>&1 & \
+	release_checks=$$!; \
+	$(MAKE) --no-print-directory eco1-checks > $(SIGNOFF_DIR)/eco1_checks.log 2>&1 & \
+	eco1_checks=$$!; \
+	wait $$release_checks || status=1; \
+	wait $$eco1_checks || status=1; \
+	cat $(SIGNOFF_DIR)/checks.log $(SIGNOFF_DIR)/eco1_checks.log; \
 	for pair in $(SIGNOFF_PAIRS); do \
 		for level in $${pair/:/ }; do \
 			python3 scripts/signoff_verdict.py $(BUILD)/signoff/$$level/report.json || status=1; \
