@@ -110,6 +110,59 @@ released RTL does not drop), the others from ``faults``: the consecutive track's
 and 9 of partition 0), the dropped track's drop and initialization (18 and 21), the recovering and
 renewed tracks' drops (26 and 27), and the kept track's drop after the NaN rotation (35). The drops
 under the NaN noise term follow in every partition, and the run stops at the error limit of 40 in
-the frame after them. The released RTL keeps every track valid, so this shows that the checks see a
-missing drop. A drop that comes too early, from a run that a successful update, an initialization or
-a core reset fails to clear, is left to the sign-off command's mutants.
+the frame after them.
+
+The released RTL keeps every track valid, so it shows only that a missing drop is seen. Each rule of
+the fault run was therefore also changed in a copy of the patched model, the cases written with the
+builders' own checks turned off, and the patched RTL run against them with ``+cases``. The released
+cases came out unchanged in every copy, and the runs failed as follows (the copies are not kept):
+
+==================================================  ====================  ===========================================
+model changed so that                               run                   first failing line
+==================================================  ====================  ===========================================
+a successful update keeps the run                   ``faults``            result 22 of partition 0 differs in valid
+cause 3 counts                                      ``faults``            result 29 of partition 0 differs in valid
+cause 3 clears the run                              ``faults``            result 35 of partition 0 differs in valid
+an initialization keeps the run                     ``faults``            result 9 of partition 0 differs in valid
+a new track on a valid record keeps the run         ``faults``            result 23 of partition 0 differs in valid
+the track is dropped at a run of 2                  both                  result 4 of partition 0 differs in valid
+cause 5 does not count                              ``faults``            case eco1/faults drops no track with fault
+                                                                          cause 5
+cause 6 does not count                              both                  result 6 of partition 2 differs in valid
+the dropping update keeps the age                   both                  result 6 of partition 0 differs in age
+==================================================  ====================  ===========================================
+
+A run that a core reset fails to clear cannot be seen at the ports, since every record is cleared
+and each initialization writes a run of 0. ``eco1/reset_after`` shows that the tracks of
+``eco1/reset_before`` are initialized again from cleared records and then counted from 0.
+
+
+Sign-off
+--------
+
+Each figure comes from the sign-off command on the patched sources of commit 79f07ea, after ``make
+eco1-source``, with the commands below.
+
+======================  ======================  ======================  ======================================
+check                   ``ekf_top_eco1``        ``ekf_partition_eco1``  command
+======================  ======================  ======================  ======================================
+bench, twelve runs      pass, 24.6 s            pass, 28.5 s            ``--only lock,design,bench,coverage``
+                                                                        at the top and ``--only
+                                                                        design,bench,coverage`` at the
+                                                                        partition, both ``-j 4``
+line coverage           99.83 %                 99.79 %                 the same runs
+branch coverage         99.87 %                 99.85 %                 the same runs
+mutants caught          27 of 30, 20 of 20      26 of 30, 19 of 20      ``--only mutants -j 6``
+======================  ======================  ======================  ======================================
+
+The only line left uncovered at both levels is the age saturation of release 1.0
+(``ekf_sequencer``, ``else if (&age)``). The partition's survivors are release 1.0's, with the same
+changes: 2 (the initialization row of cause 2 at cycle 418 moved to 426), 9, 21, 28 (bit 6 of the
+slot cycle counter stuck at 0, release 1.0's 27) and the control 90, whose findings are in
+``tb/README.rst``. Mutant 25 of the partition's draw is the only one in the ECO's logic (the
+initialization condition of the fault run stuck at 1, so that no track is ever dropped), and only
+``faults`` and ``core_reset`` catch it. The top's survivors are 2 (the clock of the clock gate of
+parameter word 1 of ``u_part0`` inverted), 11 (bit 11 of the microcode row of cause 2 at cycle 414
+in ``u_part1``) and 14 (a found flag of the leading-one tree stuck at 1 in ``u_part4``). None of
+them is in the ECO's logic, and no test was written for them. The five tracks of ``cancel``, moved
+to partition 4, do not catch 14.
