@@ -155,14 +155,14 @@ branch coverage         99.87 %                 99.85 %                 the same
 mutants caught          27 of 30, 20 of 20      26 of 30, 19 of 20      ``--only mutants -j 6``
 ======================  ======================  ======================  ======================================
 
-The only line left uncovered at both levels is the age saturation of release 1.0
-(``ekf_sequencer``, ``else if (&age)``). The partition's survivors are release 1.0's, with the same
-changes: 2 (the initialization row of cause 2 at cycle 418 moved to 426), 9, 21, 28 (bit 6 of the
-slot cycle counter stuck at 0, release 1.0's 27) and the control 90, whose findings are in the
-top-level testbench notes (section Coverage and mutants). Mutant 25 of the partition's draw is the only one in the ECO's logic (the
-initialization condition of the fault run stuck at 1, so that no track is ever dropped), and only
-``faults`` and ``core_reset`` catch it. The top's survivors are 2 (the clock of the clock gate of
-parameter word 1 of ``u_part0`` inverted), 11 (bit 11 of the microcode row of cause 2 at cycle 414
-in ``u_part1``) and 14 (a found flag of the leading-one tree stuck at 1 in ``u_part4``). None of
-them is in the ECO's logic, and no test was written for them. The five tracks of ``cancel``, moved
-to partition 4, do not catch 14.
+The only line left uncovered at both levels is the age saturation of release 1.0 (``ekf_sequencer``,
+``else if (&age)``). The partition's survivors are release 1.0's, with the same changes: 2 (the
+initialization row of cause 2 at cycle 418 moved to 426), 9, 21, 28 (bit 6 of the slot cycle counter
+stuck at 0, release 1.0's 27) and the control 90, whose findings are in the top-level testbench
+notes (section Coverage and mutants). Mutant 25 of the partition's draw is the only one in the ECO's
+logic (the initialization condition of the fault run stuck at 1, so that no track is ever dropped),
+and only ``faults`` and ``core_reset`` catch it. The top's survivors are 2 (the clock of the clock
+gate of parameter word 1 of ``u_part0`` inverted), 11 (bit 11 of the microcode row of cause 2 at
+cycle 414 in ``u_part1``) and 14 (a found flag of the leading-one tree stuck at 1 in ``u_part4``).
+None of them is in the ECO's logic, and no test was written for them. The five tracks of ``cancel``,
+moved to partition 4, do not catch 14.
