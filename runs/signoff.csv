@@ -14,6 +14,21 @@ ekf_partition,setup_slack_ns,0.053354
 ekf_partition,synth_cells,27192
 ekf_partition,timed_endpoints,36244
 ekf_partition,wire_length_um,414157
+ekf_partition_eco1,bench_cycles,33071
+ekf_partition_eco1,bench_random_frame_cycles,19461
+ekf_partition_eco1,bench_update_interval_cycles,512
+ekf_partition_eco1,cell_area_um2,6047.48
+ekf_partition_eco1,core_area_um2,30283.8
+ekf_partition_eco1,die_area_um2,31085.7
+ekf_partition_eco1,excepted_endpoints,0
+ekf_partition_eco1,exceptions,4
+ekf_partition_eco1,hold_slack_ns,0.007486
+ekf_partition_eco1,period_ns,1.25
+ekf_partition_eco1,power_mw,29.2875
+ekf_partition_eco1,setup_slack_ns,0.053354
+ekf_partition_eco1,synth_cells,27202
+ekf_partition_eco1,timed_endpoints,36244
+ekf_partition_eco1,wire_length_um,415190
 ekf_top,bench_cycles,33071
 ekf_top,bench_random_frame_cycles,19461
 ekf_top,bench_update_interval_cycles,512
