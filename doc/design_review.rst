@@ -194,3 +194,45 @@ results are also those of commit 70db9aa unless a row names another commit.
 Simulation cannot show metastability, so the runs named in row 13 cover
 only the port states around a reset, and the structure itself rests on the
 crossing check.
+
+ECO 1 review
+------------
+
+The ECO 1 part of the plan (the fault run of release 1.1, made as a functional ECO on the routed
+partition of release 1.0) was reviewed in the same way, against the released design, by working
+cases of ordinary operation, faults and resets and the ECO's own budgets. Rows 15 to 17 are the
+faults it showed, each fixed in the specification before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 15
+     - The register file maps all 28 record words into the operand space, so release 1.0 already
+       holds ``u_store.record[895:881]``, their bypass selection and bank 13's read pins. An ECO
+       that copies cones by register name adds ``record[883:882]`` a second time, or puts two
+       flops on each read pin, and its count of added cells is wrong.
+     - medium
+     - The changed registers come from comparing the next-state functions of the released and the
+       patched synthesis register by register, and the record flops are taken as they stand.
+     - ``make eco1-changed`` names four registers, ``u_sequencer.write_data[883]``, ``[882]`` and
+       ``[880]`` and ``u_result.res_data[224]``, all existing scan flops, so no flop is added. The
+       frozen check of the partition's ECO run counts 20 cells added (15 cone gates and 5 repair
+       buffers) and 6 removed (``runs/eco1_partition.rst``).
+   * - 16
+     - A NaN rotation in frames F to F+2 makes every update fault with cause 3. Release 1.0 writes
+       those records back as read so that tracks recover, but a fault run that counted every cause
+       would drop up to 2,048 tracks in frame F+2.
+     - medium
+     - A fault of cause 3 writes the fault run back as read, and only causes 4, 5 and 6 count. The
+       specification states that non-finite noise or camera terms (causes 5 and 6) drop every
+       track measured in three frames under them.
+     - Bench run faults on the patched design, with case ``eco1/faults``: after three frames of a
+       NaN rotation every healthy track resumes from its stored record, and tracks with three
+       counted faults in a row are dropped, each checked bit for bit against the model. On the
+       released RTL the same run fails on every drop (``eco/eco1/README.rst``).

@@ -321,3 +321,13 @@ macros over the core. The record of each run is named in the last column.
      - 0
      - 248.1 x 125.3 um die, 20 cells added, 6 removed
      - ``eco1_partition.rst``
+   * - 9bdc27c
+     - partition
+     - ECO 1, whole sign-off of ``ekf_partition_eco1`` on the working build
+     - +53.4
+     -
+     - +7.5
+     - 0
+     - 0
+     - 248.1 x 125.3 um die, 52.8%
+     - ``eco1_signoff.rst`` (SIGNOFF PASS)
