@@ -236,3 +236,14 @@ faults it showed, each fixed in the specification before the patch was written.
        NaN rotation every healthy track resumes from its stored record, and tracks with three
        counted faults in a row are dropped, each checked bit for bit against the model. On the
        released RTL the same run fails on every drop (``eco/eco1/README.rst``).
+   * - 17
+     - The levels check finds a block's run by its macro name, so ``ekf_top_eco1`` would read the
+       report of release 1.0's partition run and fail even when the ECO partition passes.
+     - low
+     - The top's ECO configuration gives its ``ekf_partition`` macro the ECO views and the
+       ``report`` of the ECO partition's run (``build/signoff/ekf_partition_eco1/report.json``).
+     - The ECO partition's whole run ends SIGNOFF PASS. The top's ECO run reads that report: its
+       power and IR checks took the partition's power from it, and a first run of the top, started
+       before the partition's run had ended, stopped on both with "there is no file
+       build/signoff/ekf_partition_eco1/report.json". The levels item of the top's second run had
+       not been reached when this table was written (``runs/eco1_signoff.rst``).

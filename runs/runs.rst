@@ -331,3 +331,13 @@ macros over the core. The record of each run is named in the last column.
      - 0
      - 248.1 x 125.3 um die, 52.8%
      - ``eco1_signoff.rst`` (SIGNOFF PASS)
+   * - bccbfdf
+     - top
+     - ECO 1, whole sign-off of ``ekf_top_eco1``, not finished (DRC outstanding)
+     - +180.4
+     -
+     - +9.4
+     - 0
+     - not finished
+     - 1030.3 x 290.8 um die
+     - ``eco1_signoff.rst`` (frozen open as a fault of the command, every other finished check passing)
