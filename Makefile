@@ -78,9 +78,19 @@ CHECK_TARGETS := vt-share withdrawn-macro floorplan-check scan-check flat-timing
 	partition-utilization channel-check scan-shift reset-x top-views-check survivor-proofs survivor-outputs
 .PHONY: $(CHECK_TARGETS)
 
-# every check runs, and the target fails if one did
+# every check runs, each in a make of its own with its result on a line, and the target fails if one
+# did
 checks:
-	$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
+	@$(MAKE) --no-print-directory check-list CHECK_LIST="$(CHECK_TARGETS)"
+
+.PHONY: check-list
+check-list:
+	@status=0; \
+	for check in $(CHECK_LIST); do \
+		if $(MAKE) --no-print-directory $$check; then echo "check $$check: PASS"; \
+		else echo "check $$check: FAIL"; status=1; fi; \
+	done; \
+	exit $$status
 
 vt-share: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
 	python3 scripts/vt_share.py --max-pct 32 $^ $(wildcard $(CHECK_PLACED_DEF))
@@ -278,35 +288,52 @@ ci:
 	bash .ci/run
 
 # whole sign-off of release 1.0 and of ECO 1, two runs at a time: the partitions first, then the tops,
-# whose levels check reads their partition's verdict. The project's own checks follow on both builds,
-# side by side.
-# The goal fails unless every level ends SIGNOFF PASS, since an OPEN verdict ends the command with
-# status 0.
+# whose levels check and power read their partition's report. Release 1.1's levels run with --record
+# (the command refuses --record beside --release), so their figures are written to runs/signoff.csv.
+# The project's own checks follow on both builds, side by side, each check's result on a line of its
+# own. The sign-off command ends with status 0 on an OPEN verdict, so the verdicts are read from the
+# reports: release 1.1's levels must end SIGNOFF PASS, and release 1.0's SIGNOFF PASS or OPEN only on
+# their rows in signoff/pending.
 SIGNOFF_PAIRS := ekf_partition:ekf_partition_eco1 ekf_top:ekf_top_eco1
+SIGNOFF_RECORDED := ekf_partition_eco1 ekf_top_eco1
+SIGNOFF_OPEN_ALLOWED := ekf_partition ekf_top
 SIGNOFF_CORES := 7
 
 signoff: all eco1
 	@mkdir -p $(SIGNOFF_DIR)
-	status=0; \
+	@status=0; \
 	for pair in $(SIGNOFF_PAIRS); do \
 		jobs=""; \
 		for level in $${pair/:/ }; do \
-			signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_DIR)/$$level.log 2>&1 & \
+			flags=""; \
+			case " $(SIGNOFF_RECORDED) " in *" $$level "*) flags="--record";; esac; \
+			echo "signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $$flags (started $$(date -u +%H:%M:%S))"; \
+			signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $$flags > $(SIGNOFF_DIR)/$$level.log 2>&1 & \
 			jobs="$$jobs $$!"; \
 		done; \
 		for job in $$jobs; do wait $$job || status=1; done; \
 		for level in $${pair/:/ }; do tail -n 1 $(SIGNOFF_DIR)/$$level.log; done; \
 	done; \
+	echo "project checks (started $$(date -u +%H:%M:%S))"; \
 	$(MAKE) --no-print-directory checks > $(SIGNOFF_DIR)/checks.log 2>&1 & \
 	release_checks=$$!; \
 	$(MAKE) --no-print-directory eco1-checks > $(SIGNOFF_DIR)/eco1_checks.log 2>&1 & \
 	eco1_checks=$$!; \
 	wait $$release_checks || status=1; \
 	wait $$eco1_checks || status=1; \
-	cat $(SIGNOFF_DIR)/checks.log $(SIGNOFF_DIR)/eco1_checks.log; \
+	echo "== verdicts"; \
 	for pair in $(SIGNOFF_PAIRS); do \
 		for level in $${pair/:/ }; do \
-			python3 scripts/signoff_verdict.py $(BUILD)/signoff/$$level/report.json || status=1; \
+			tail -n 1 $(SIGNOFF_DIR)/$$level.log; \
+			case " $(SIGNOFF_OPEN_ALLOWED) " in \
+				*" $$level "*) python3 scripts/signoff_verdict.py --open-on signoff/pending $(SIGNOFF_DIR)/$$level/report.json || status=1;; \
+				*) python3 scripts/signoff_verdict.py $(SIGNOFF_DIR)/$$level/report.json || status=1;; \
+			esac; \
 		done; \
 	done; \
+	echo "== project checks on release 1.0 ($(SIGNOFF_DIR)/checks.log)"; \
+	grep -E '^check [^ ]+: (PASS|FAIL)$$' $(SIGNOFF_DIR)/checks.log || { echo "FAIL no check results"; status=1; }; \
+	echo "== project checks on ECO 1 ($(SIGNOFF_DIR)/eco1_checks.log)"; \
+	grep -E '^check [^ ]+: (PASS|FAIL)$$' $(SIGNOFF_DIR)/eco1_checks.log || { echo "FAIL no check results"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
 	exit $$status

@@ -201,7 +201,10 @@ ECO 1 review
 The ECO 1 part of the plan (the fault run of release 1.1, made as a functional ECO on the routed
 partition of release 1.0) was reviewed in the same way, against the released design, by working
 cases of ordinary operation, faults and resets and the ECO's own budgets. Rows 15 to 17 are the
-faults it showed, each fixed in the specification before the patch was written.
+faults it showed, each fixed in the specification before the patch was written. Row 18 is a fault
+of the plan's sign-off configuration that the top's first ECO runs showed. In the Quinault-EKF plan
+review these are findings 12 to 15, in the same order; the numbers here follow on from rows 12 to 14
+of the table above.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +250,17 @@ faults it showed, each fixed in the specification before the patch was written.
        before the partition's run had ended, stopped on both with "there is no file
        build/signoff/ekf_partition_eco1/report.json". The levels item of the top's second run had
        not been reached when this table was written (``runs/eco1_signoff.rst``).
+   * - 18
+     - The plan gave the top's release 1.1 configuration a frozen table, though the top has no ECO.
+       The top's DEF is release 1.0's byte for byte, so its frozen check compares a layout with
+       itself and ends ``error run: frozen.start is the final layout itself``, and a ``tool:``
+       pending row then kept the top of release 1.1 OPEN for a configuration error, not a fault of
+       the sign-off command.
+     - medium
+     - The frozen table and the ECO's goals stay in ``signoff/ekf_partition_eco1.toml``, where the
+       ECO is made. ``signoff/ekf_top_eco1.toml`` has none, the ``tool:`` row is removed, and
+       ``make eco1-top-unchanged`` (part of ``make eco1-checks``) compares the top's DEF and
+       netlist and the partition abstract with release 1.0's.
+     - The top's whole release 1.1 run in ``make signoff`` from a fresh clone of the release 1.1
+       candidate, with no frozen item (``runs/release_1_1.rst``); ``make eco1-top-unchanged`` was
+       seen to fail on a DEF with one coordinate changed (``runs/eco1_signoff.rst``).

@@ -73,7 +73,8 @@ Release 1.1 (ECO 1) changes the partition's function only. ``make eco1`` builds 
      - ``eco1/ekf_top/ekf_top_SS.lib``, ``_TT.lib``, ``_FF.lib``, timed on the ECO partition's
        netlist and parasitics
    * - top abstract, netlist, parasitics and constraints
-     - release 1.0's, copied to ``eco1/ekf_top/`` (``make eco1-top-unchanged`` compares them)
+     - release 1.0's, copied to ``eco1/ekf_top/`` (``make eco1-top-unchanged`` compares them; the
+       top has no ECO, so its release 1.1 sign-off configuration has no frozen table)
 
 The partition's ports, pins, outline, placement and clock tree are those of release 1.0, so the SoC
 takes the partition's new GDS and Liberty without a change to its own floorplan or wiring.

@@ -140,6 +140,15 @@ and each initialization writes a run of 0. ``eco1/reset_after`` shows that the t
 Sign-off
 --------
 
+``signoff/ekf_partition_eco1.toml`` holds the ECO's frozen table, started on release 1.0's routed
+partition with the six removed cells named as exceptions, and its goals for cells added, removed
+and moved and nets rerouted. ``signoff/ekf_top_eco1.toml`` has no frozen table, since the top has no
+ECO: its DEF is release 1.0's, and a frozen check of a layout against itself is a configuration
+error of the sign-off command ("frozen.start is the final layout itself"). ``make
+eco1-top-unchanged``, part of ``make eco1-checks``, compares the top's DEF and netlist and the
+partition abstract with release 1.0's, and fails on a DEF with one coordinate changed. The top's
+configuration gives its ``ekf_partition`` macro the ECO's views and the ECO partition run's report.
+
 Each figure comes from the sign-off command on the patched sources of commit 79f07ea, after ``make
 eco1-source``, with the commands below.
 

@@ -46,9 +46,9 @@ $(ECO1_TOP_DIR)/ekf_top_%.lib: flow/ekf_top/timing_model.tcl $(ECO1_TOP_DIR)/fin
 		$(ECO1_TOP_DIR)/ekf_top_%.spef $(ECO1_PARTITION_DIR)/ekf_partition_%.spef $(ECO1_TOP_DIR)/views.func.sdc
 	$(call layout_stage,ECO1_TOP,$<,timing_model_$*,CORNER=$* PARTITION_DIR=$(ECO1_PARTITION_DIR))
 
-# The sign-off command's frozen check refuses a final layout equal to its start, so the top's own
-# layout is compared here: its DEF and netlist with release 1.0's, and the ECO partition's abstract
-# with the one that the top was routed against.
+# The top has no ECO, so its sign-off configuration has no frozen table, and its own layout is
+# compared here: its DEF and netlist with release 1.0's, and the ECO partition's abstract with the one
+# that the top was routed against.
 .PHONY: eco1-top-unchanged
 eco1-top-unchanged: $(ECO1_TOP_DIR)/final.def $(ECO1_TOP_DIR)/final.v $(ECO1_PARTITION_DIR)/ekf_partition.lef
 	@status=0; \
@@ -74,7 +74,7 @@ ECO1_TOP_RTL := $(shell python3 scripts/design_info.py files designs/ekf_top_eco
 
 .PHONY: eco1-checks
 eco1-checks: $(ECO1_SOURCE)/.patched
-	$(MAKE) --no-print-directory -k $(ECO1_CHECK_TARGETS) CHECKS_DIR=$(ECO1_DIR)/checks \
+	@$(MAKE) --no-print-directory check-list CHECK_LIST="$(ECO1_CHECK_TARGETS)" CHECKS_DIR=$(ECO1_DIR)/checks \
 		CHECK_PARTITION_RUN=ekf_partition_eco1 CHECK_TOP_RUN=ekf_top_eco1 \
 		CHECK_PARTITION_DIR=$(ECO1_PARTITION_DIR) CHECK_TOP_DIR=$(ECO1_TOP_DIR) \
 		CHECK_PARTITION_NETLIST=$(ECO1_PARTITION_NETLIST) CHECK_TOP_RTL="$(ECO1_TOP_RTL)" \
