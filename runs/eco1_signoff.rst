@@ -126,3 +126,8 @@ comparison included.
 
 CI passed all eighteen steps at commit bccbfdf, from a fresh clone with an empty HOME, in 38 minutes
 55 seconds beside the top's second run. The ECO's bench and coverage at the top took 2,334 s of it.
+
+The top's whole run of release 1.1 was then made by ``make signoff`` from a fresh clone of commit
+ea0f9cb, with no frozen table in the top's configuration: SIGNOFF PASS, with DRC, levels and goals
+passing and its figures recorded (``release_1_1.rst``). ``make ir-split`` ran on the ECO build in
+that run and passed.

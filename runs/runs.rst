@@ -341,3 +341,44 @@ macros over the core. The record of each run is named in the last column.
      - not finished
      - 1030.3 x 290.8 um die
      - ``eco1_signoff.rst`` (frozen open as a fault of the command, every other finished check passing)
+   * - ea0f9cb
+     - partition
+     - release 1.0, ``make signoff`` of release 1.1 from a fresh clone, whole sign-off
+     - +53.4
+     -
+     - +7.6
+     - 0
+     - 0
+     - 248.1 x 125.3 um die, 52.8%
+     - ``release_1_1.rst`` (SIGNOFF OPEN: mutants; lock not compared)
+   * - ea0f9cb
+     - partition
+     - ECO 1, ``make signoff`` of release 1.1 from a fresh clone, whole sign-off with ``--record``
+     - +53.4
+     -
+     - +7.5
+     - 0
+     - 0
+     - 248.1 x 125.3 um die, 52.8%, 20 cells added, 6 removed
+     - ``release_1_1.rst`` (SIGNOFF PASS; lock not compared)
+   * - ea0f9cb
+     - top
+     - release 1.0, ``make signoff`` of release 1.1 from a fresh clone, whole sign-off
+     - +180.4
+     -
+     - +9.4
+     - 0
+     - 0 judged
+     - 1030.3 x 290.8 um die
+     - ``release_1_1.rst`` (SIGNOFF OPEN: levels; lock not compared)
+   * - ea0f9cb
+     - top
+     - ECO 1, ``make signoff`` of release 1.1 from a fresh clone, whole sign-off with ``--record``
+     - +180.4
+     -
+     - +9.4
+     - 0
+     - 0 judged
+     - 1030.3 x 290.8 um die
+     - ``release_1_1.rst`` (SIGNOFF PASS, no frozen table; IR 1.16% and 1.23%; every project check of
+       both builds passes; lock not compared)
