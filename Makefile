@@ -288,14 +288,17 @@ ci:
 	bash .ci/run
 
 # whole sign-off of release 1.0 and of ECO 1, two runs at a time: the partitions first, then the tops,
-# whose levels check and power read their partition's report. Release 1.1's levels run with --record
-# (the command refuses --record beside --release), so their figures are written to runs/signoff.csv.
+# whose levels check and power read their partition's report. Release 1.1's levels run with --release,
+# which also compares their figures with runs/signoff.csv. After a change that moves the figures, name
+# the levels in SIGNOFF_RECORDED on the command line, and they run with --record in place of --release
+# (the command refuses the two flags in one run).
 # The project's own checks follow on both builds, side by side, each check's result on a line of its
 # own. The sign-off command ends with status 0 on an OPEN verdict, so the verdicts are read from the
 # reports: release 1.1's levels must end SIGNOFF PASS, and release 1.0's SIGNOFF PASS or OPEN only on
 # their rows in signoff/pending.
 SIGNOFF_PAIRS := ekf_partition:ekf_partition_eco1 ekf_top:ekf_top_eco1
-SIGNOFF_RECORDED := ekf_partition_eco1 ekf_top_eco1
+SIGNOFF_RELEASE := ekf_partition_eco1 ekf_top_eco1
+SIGNOFF_RECORDED :=
 SIGNOFF_OPEN_ALLOWED := ekf_partition ekf_top
 SIGNOFF_CORES := 7
 
@@ -306,6 +309,7 @@ signoff: all eco1
 		jobs=""; \
 		for level in $${pair/:/ }; do \
 			flags=""; \
+			case " $(SIGNOFF_RELEASE) " in *" $$level "*) flags="--release";; esac; \
 			case " $(SIGNOFF_RECORDED) " in *" $$level "*) flags="--record";; esac; \
 			echo "signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $$flags (started $$(date -u +%H:%M:%S))"; \
 			signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $$flags > $(SIGNOFF_DIR)/$$level.log 2>&1 & \
