@@ -249,8 +249,9 @@ of the table above.
        power and IR checks took the partition's power from it, and a first run of the top, started
        before the partition's run had ended, stopped on both with "there is no file
        build/signoff/ekf_partition_eco1/report.json" (``runs/eco1_signoff.rst``). In ``make
-       signoff`` at commit ea0f9cb the top's levels item read ``build/signoff/ekf_partition_eco1/
-       report.json says PASS``, and ``ekf_top_eco1`` ended SIGNOFF PASS (``runs/release_1_1.rst``).
+       signoff`` at commits ea0f9cb and 8a7708f the top's levels item read
+       ``build/signoff/ekf_partition_eco1/report.json says PASS``, and ``ekf_top_eco1`` ended
+       SIGNOFF PASS (``runs/release_1_1.rst``).
    * - 18
      - The plan gave the top's release 1.1 configuration a frozen table, though the top has no ECO.
        The top's DEF is release 1.0's byte for byte, so its frozen check compares a layout with
@@ -262,7 +263,7 @@ of the table above.
        ECO is made. ``signoff/ekf_top_eco1.toml`` has none, the ``tool:`` row is removed, and
        ``make eco1-top-unchanged`` (part of ``make eco1-checks``) compares the top's DEF and
        netlist and the partition abstract with release 1.0's.
-     - The top's whole release 1.1 run in ``make signoff`` from a fresh clone of commit ea0f9cb:
-       SIGNOFF PASS with no frozen item ("the configuration freezes nothing"), and ``make
-       eco1-top-unchanged`` passed in the same run (``runs/release_1_1.rst``). It was seen to fail on
-       a DEF with one coordinate changed (``runs/eco1_signoff.rst``).
+     - The top's whole release 1.1 runs in ``make signoff`` from fresh clones of commits ea0f9cb
+       and 8a7708f (the second under ``--release``): SIGNOFF PASS with no frozen item ("the
+       configuration freezes nothing"), and ``make eco1-top-unchanged`` passed in the same runs
+       (``runs/release_1_1.rst``). It was seen to fail on a DEF with one coordinate changed (``runs/eco1_signoff.rst``).

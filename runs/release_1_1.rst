@@ -1,39 +1,37 @@
 Release 1.1: ``make signoff`` from a fresh clone
 ================================================
 
-This is release 1.1's release record. A fresh clone of commit ea0f9cb, with ``build/`` linked to a
-new, empty folder, ran ``/usr/bin/time -v make signoff`` alone on the machine (15 cores, 47 GB),
-from 12:43:44 to 17:16:18 UTC on 2026-12-23. The goal rebuilt release 1.0 and ECO 1 from the
-committed files, ran the four whole sign-offs two at a time with ``-j 7`` each, and then the
-project's checks on both builds side by side. It ended ``make signoff: PASS`` with exit status 0,
-after 4 hours 32 minutes 34 seconds of wall time and 148,401 s of user CPU (921% of one core); the
-largest process held 11.0 GB.
+This is release 1.1's release record. A fresh clone of commit 8a7708f, with ``build/`` linked to a
+new, empty folder and the locked limits beside the clone where the lock check reads them, ran
+``/usr/bin/time -v make signoff`` alone on the machine (15 cores, 47 GB), from 19:02:54 to 23:21:30
+UTC on 2026-12-23. The goal rebuilt release 1.0 and ECO 1 from the committed files, ran the four whole
+sign-offs two at a time with ``-j 7`` each, release 1.1's two levels under the release bars
+(``--release``), and then the project's checks on both builds side by side. It ended ``make
+signoff: PASS`` with exit status 0, after 4 hours 18 minutes 36 seconds of wall time and 142,236 s
+of user CPU (931% of one core); the largest process held 12.1 GB.
+
+Commit 8a7708f differs from the first release 1.1 candidate, ea0f9cb, only in the goal's flags,
+the records and CI: every file that the build reads is the same. Its first run (below) left two
+things unjudged, which this run judges: the lock, and release 1.1's figures against the record
+under the release bars.
 
 =============================================  ========  ========  ===============================
 step                                           started   ended     result
 =============================================  ========  ========  ===============================
-``make all eco1``: both releases to GDS        12:43:44  12:56:33  rebuilt byte for byte (below)
-``ekf_partition`` whole sign-off               12:56:33  13:57:03  SIGNOFF OPEN (mutants)
-``ekf_partition_eco1`` whole sign-off          12:56:33  14:18:13  SIGNOFF PASS
-``ekf_top`` whole sign-off                     14:18:22  16:31:50  SIGNOFF OPEN (levels)
-``ekf_top_eco1`` whole sign-off                14:18:22  16:50:56  SIGNOFF PASS
-``make checks`` (release 1.0 build)            16:51:01  17:16:13  14 of 14 pass
-``make eco1-checks`` (ECO 1 build)             16:51:01  16:54:54  12 of 12 pass
+``make all eco1``: both releases to GDS        19:02:54  19:14:45  rebuilt byte for byte (below)
+``ekf_partition`` whole sign-off               19:14:45  20:22:56  SIGNOFF OPEN (mutants)
+``ekf_partition_eco1`` release run             19:14:45  20:37:07  SIGNOFF PASS
+``ekf_top`` whole sign-off                     20:37:15  22:43:33  SIGNOFF OPEN (levels)
+``ekf_top_eco1`` release run                   20:37:15  23:02:00  SIGNOFF PASS
+``make checks`` (release 1.0 build)            23:02:04  23:21:29  14 of 14 pass
+``make eco1-checks`` (ECO 1 build)             23:02:04  23:06:01  12 of 12 pass
 =============================================  ========  ========  ===============================
 
-Release 1.1's two levels ran with ``--record`` and wrote their figures to ``runs/signoff.csv``
-(``ekf_top_eco1`` for the first time; ``ekf_partition_eco1``'s figures came out equal to those
-recorded before, so its rows did not change). They did not also run with ``--release``: the sign-off
-command refuses the two flags in one run ("CI and releases compare figures with the record; write it
-in a run of your own"). Release 1.0's two levels ran without either flag and passed their record
-checks.
-
-The lock check was not judged in these four runs. The clone stood in a folder with no
-``../shared/lock`` beside it, and each run printed ``N/A lock there is no ../shared/lock, so nothing
-was compared``. ``signoff lock`` in the same clone, with the locked files placed beside it after
-the partitions' runs, ended ``LOCK PASS`` (0 of 4 locked files missing or changed, 0 pending rows
-not on the locked list). The verdicts below are therefore those of whole runs with every other
-check judged; a run of all four levels with the lock compared was not repeated.
+All four runs compared the lock (``PASS lock 3 of 3 items passed``) and the record (``PASS record
+17 of 17 items passed`` at the partitions, 18 of 18 at the tops), so the figures of every level lie
+within 2% of ``runs/signoff.csv``. Release 1.1's reports say ``"release": true``. The command's
+release bars, under which nothing may be open, were not put to release 1.0's levels, since their
+two pending rows fail there (``runs/release.rst``).
 
 Verdicts
 --------
@@ -41,22 +39,23 @@ Verdicts
 The four verdict lines, and the goal's reading of them (``scripts/signoff_verdict.py``; release
 1.0's levels may be OPEN only on their rows in ``signoff/pending``)::
 
-    SIGNOFF OPEN ekf_partition (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN ekf_partition (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
     PASS ekf_partition: SIGNOFF OPEN only on its rows in signoff/pending (mutants)
-    SIGNOFF PASS ekf_partition_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ekf_partition_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     PASS ekf_partition_eco1: SIGNOFF PASS
-    SIGNOFF OPEN ekf_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN ekf_top (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
     PASS ekf_top: SIGNOFF OPEN only on its rows in signoff/pending (levels)
-    SIGNOFF PASS ekf_top_eco1: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ekf_top_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     PASS ekf_top_eco1: SIGNOFF PASS
 
-Release 1.0's two open items are those of its release run: the partition's mutant draw is caught 25
-of 30 against 26 (``ekf_partition:mutants``, a fault of the sign-off command, whose proofs can't
-decide the five survivors), and the top's levels check reads that OPEN partition run
-(``ekf_top:levels``). The tool row was tried again with signoff 1.6d in this run and still fails
-under it. ``ekf_top_eco1`` has no frozen item, since its configuration has no frozen table, and its
-levels check read the ECO partition's run: ``ekf_partition pass build/signoff/ekf_partition_eco1/
-report.json says PASS``.
+Release 1.0's two open items are those of its release run. The partition's mutant draw is caught 25
+of 30 against 26 (``ekf_partition:mutants``, a fault of the sign-off command), and the top's levels
+check reads that OPEN partition run (``ekf_top:levels``). The tool row was tried again with signoff
+1.6d in this run and still fails the same way: the five survivors' bounded proofs end ``Reached
+limit on the number of timeframes (8).`` or run out of their ``prlimit --cpu=20``, and their
+``pdr`` runs under ``prlimit --cpu=16`` stop with no verdict (``mutants/proofs`` of the run).
+``ekf_top_eco1`` has no frozen item, since its configuration has no frozen table, and its levels
+check read the ECO partition's run.
 
 Project checks
 --------------
@@ -92,7 +91,7 @@ Each check's result as the goal printed it::
     check top-views-check: PASS
     check eco1-top-unchanged: PASS
 
-``make ir-split`` ran on the ECO build for the first time, on the two ECO runs' reports::
+``make ir-split`` on the ECO build read the two ECO runs' reports::
 
     PASS ir ekf_partition: 0.36% of the supply (limit 1%; sign-off, estimate with 1.5 mW a macro)
     PASS ir ekf_top: 1.23% of the supply (limit 2%; sign-off, estimate with 1.5 mW a macro)
@@ -103,8 +102,14 @@ Rebuild
 
 The clone's release 1.0 synthesized netlists, final DEFs and netlists, partition LEF and SS and FF
 Liberty, and its ECO 1 synthesized netlist, final DEF and netlist, SS, TT and FF Liberty, top SS
-timing model and top DEF were compared with ``cmp`` against the working build that the earlier ECO
-runs signed off: all seventeen files are byte for byte equal.
+timing model and top DEF were compared with ``cmp`` against those of the first run's clone of
+ea0f9cb: all seventeen files are byte for byte equal.
+
+Each corner's timing view of the partition is written in a laypnr session of its own, from the
+functional constraints without their driving cells (``flow/ekf_partition/abstract.tcl``), so that
+the fast view does not take the slow corner's delays. In this run's views the clock-to-output of
+``res_valid`` at the smallest load and slew reads 322.3 ps at SS, 232.1 ps at TT and 183.4 ps at FF,
+on both builds.
 
 Figures of the four runs
 ------------------------
@@ -182,10 +187,22 @@ ECO cells added / removed / moved            40 / 8 / 0          -              
 withdrawn ``fakeram_256x128`` in any view    none                none (1,518 files)                none (1,518 files)
 ===========================================  ==================  ================================  ================================
 
-Compared with the figures that the README held before this run, the top's setup slack of release
-1.0 reads +180.4 ps where its release run read +180.5 ps (both within the record's 2% of the
-period), and everything else is equal. The top's drop on VDD (1.16%) and VSS (1.23%) are the two
-items of the ir check; the report's figure is the larger. Release 1.0's routed SLVT share is not a
-check of ``make checks`` (which judges the synthesized and placed netlists: 4.7%, 0.3% and 5.3%),
-so it stays that of commit 377c22c; on this run's ECO build ``make vt-share-routed`` read 3.8% of
-34,757 cells in the partition, 0.7% of 20,920 in the top and 3.6% of 298,976 in the whole block.
+Every figure of this run equals that of the first run at ea0f9cb, to the digits printed. The top's
+drop on VDD (1.16%) and VSS (1.23%) are the two items of the ir check; the report's figure is the
+larger. Release 1.0's routed SLVT share is not a check of ``make checks`` (which judges the
+synthesized and placed netlists), so it stays that of commit 377c22c; on this run's ECO build
+``make vt-share-routed`` read 3.8% of 34,757 cells in the partition, 0.7% of 20,920 in the top and
+3.6% of 298,976 in the whole block.
+
+First run (ea0f9cb)
+-------------------
+
+The first candidate, commit ea0f9cb, ran ``make signoff`` from a fresh clone from 12:43:44 to
+17:16:18 UTC on the same day (4 hours 32 minutes 34 seconds, exit status 0, ``make signoff:
+PASS``). Release 1.1's levels then ran with ``--record``, which wrote ``ekf_top_eco1``'s figures to
+``runs/signoff.csv`` for the first time. The command refuses ``--record`` beside ``--release`` ("CI
+and releases compare figures with the record; write it in a run of your own"), so that run had no
+release bars and no record comparison for release 1.1. The clone stood in a folder with no locked
+limits beside it, so each of its four runs judged the lock not applicable and compared nothing. Its
+verdicts were this run's, with one check fewer passed at each level (lock) and two fewer at release
+1.1's (lock and record), and every check result and figure equalled this run's.

@@ -382,3 +382,44 @@ macros over the core. The record of each run is named in the last column.
      - 1030.3 x 290.8 um die
      - ``release_1_1.rst`` (SIGNOFF PASS, no frozen table; IR 1.16% and 1.23%; every project check of
        both builds passes; lock not compared)
+   * - 8a7708f
+     - partition
+     - release 1.0, ``make signoff`` of release 1.1 from a fresh clone, whole sign-off
+     - +53.4
+     -
+     - +7.6
+     - 0
+     - 0
+     - 248.1 x 125.3 um die, 52.8%
+     - ``release_1_1.rst`` (SIGNOFF OPEN: mutants; lock and record pass)
+   * - 8a7708f
+     - partition
+     - ECO 1, ``make signoff`` of release 1.1 from a fresh clone, release run (``--release``)
+     - +53.4
+     -
+     - +7.5
+     - 0
+     - 0
+     - 248.1 x 125.3 um die, 52.8%, 20 cells added, 6 removed
+     - ``release_1_1.rst`` (SIGNOFF PASS, 30 checks, lock and record among them)
+   * - 8a7708f
+     - top
+     - release 1.0, ``make signoff`` of release 1.1 from a fresh clone, whole sign-off
+     - +180.4
+     -
+     - +9.4
+     - 0
+     - 0 judged
+     - 1030.3 x 290.8 um die
+     - ``release_1_1.rst`` (SIGNOFF OPEN: levels; lock and record pass)
+   * - 8a7708f
+     - top
+     - ECO 1, ``make signoff`` of release 1.1 from a fresh clone, release run (``--release``)
+     - +180.4
+     -
+     - +9.4
+     - 0
+     - 0 judged
+     - 1030.3 x 290.8 um die
+     - ``release_1_1.rst`` (SIGNOFF PASS, 30 checks, lock and record among them; every project check of
+       both builds passes)
