@@ -75,7 +75,7 @@ CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 CHECK_TARGETS := vt-share withdrawn-macro floorplan-check scan-check flat-timing clock-insertion ir-split \
-	partition-utilization channel-check scan-shift reset-x top-views-check survivor-proofs survivor-outputs
+	partition-utilization channel-check bypass scan-shift reset-x top-views-check survivor-proofs survivor-outputs
 .PHONY: $(CHECK_TARGETS)
 
 # every check runs, each in a make of its own with its result on a line, and the target fails if one
@@ -210,6 +210,16 @@ partition-utilization:
 
 channel-check:
 	python3 scripts/check_floorplan.py channels $(TOP_LAST_DEF) --lef $(CHECK_PARTITION_DIR)/ekf_partition.lef
+
+# logic cells from the store macros to the record register on the routed partition, at most four
+.PHONY: bypass
+bypass: flow/ekf_partition/bypass.tcl flow/lib/bypass_report.tcl
+	@mkdir -p $(CHECKS_DIR)/bypass
+	@FLOW_HOME=$(FLOW_HOME) KIT_DIR=$(KIT_DIR) LAYOUT_DIR=$(CHECK_PARTITION_DIR) $(CHECK_TCL) $< > $(CHECKS_DIR)/bypass/bypass.log 2>&1; \
+	status=$$?; \
+	echo "$(CHECK_PARTITION_DIR)/final.odb"; \
+	grep -E '^(bypass|Error)' $(CHECKS_DIR)/bypass/bypass.log || tail -n 5 $(CHECKS_DIR)/bypass/bypass.log; \
+	test $$status -eq 0
 
 # shift through every chain of both levels, on the layouts' netlists with the kit's cell models
 PARTITION_SCAN_ORDER = $(CHECK_PARTITION_DIR)/scan_chains.txt

@@ -69,7 +69,7 @@ eco1: eco1-synth eco1-views
 # The floorplan and scan-rule checks judge the placed partition, which the ECO does not change, and
 # the survivors' proofs judge release 1.0's RTL, so neither is repeated here.
 ECO1_CHECK_TARGETS := vt-share vt-share-routed withdrawn-macro flat-timing clock-insertion ir-split \
-	partition-utilization channel-check scan-shift reset-x top-views-check eco1-top-unchanged
+	partition-utilization channel-check bypass scan-shift reset-x top-views-check eco1-top-unchanged
 ECO1_TOP_RTL := $(shell python3 scripts/design_info.py files designs/ekf_top_eco1.json)
 
 .PHONY: eco1-checks

@@ -43,12 +43,18 @@ proc report_bypass_depth {pattern most} {
             set worst [list $gates $cells [$inst getName]]
         }
     }
+    if {[dict size $counts] == 0} {
+        error "no register matches $pattern"
+    }
     foreach key [lsort -dictionary [dict keys $counts]] {
         lassign $key gates cells
         puts [format "bypass %5d registers, %d logic cells and %d cells in all from a macro output" \
             [dict get $counts $key] $gates $cells]
     }
     puts "bypass most logic cells [lindex $worst 0] ([lindex $worst 1] in all), at [string map {\\ {}} [lindex $worst 2]]"
+    if {[dict exists $counts "-1 -1"]} {
+        error "[dict get $counts {-1 -1}] registers of $pattern are reached from no macro"
+    }
     if {[lindex $worst 0] > $most} {
         error "[lindex $worst 0] logic cells of bypass, over $most"
     }
