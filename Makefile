@@ -34,6 +34,7 @@ include tools/tools.mk
 include tools/survivors.mk
 -include flow/layout.mk
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk
 
 LAYOUT_GOALS ?= $(if $(wildcard flow/layout.mk),layout)
 
@@ -112,7 +113,7 @@ instance-classes:
 
 withdrawn-macro:
 	python3 scripts/check_withdrawn_macro.py $(BUILD)/synth $(BUILD)/ekf_partition $(BUILD)/ekf_top $(BUILD)/signoff \
-		$(wildcard $(BUILD)/eco1)
+		$(wildcard $(BUILD)/eco1 $(BUILD)/eco2)
 
 floorplan-check:
 	python3 scripts/check_floorplan.py floorplan $(CHECK_PLACED_DEF) --lef $(CELL_LEFS)
@@ -297,57 +298,64 @@ print-%:
 ci:
 	bash .ci/run
 
-# whole sign-off of release 1.0 and of ECO 1, two runs at a time: the partitions first, then the tops,
-# whose levels check and power read their partition's report. Release 1.1's levels run with --release,
-# which also compares their figures with runs/signoff.csv. After a change that moves the figures, name
-# the levels in SIGNOFF_RECORDED on the command line, and they run with --record in place of --release
-# (the command refuses the two flags in one run).
-# The project's own checks follow on both builds, side by side, each check's result on a line of its
-# own. The sign-off command ends with status 0 on an OPEN verdict, so the verdicts are read from the
-# reports: release 1.1's levels must end SIGNOFF PASS, and release 1.0's SIGNOFF PASS or OPEN only on
-# their rows in signoff/pending.
-SIGNOFF_PAIRS := ekf_partition:ekf_partition_eco1 ekf_top:ekf_top_eco1
-SIGNOFF_RELEASE := ekf_partition_eco1 ekf_top_eco1
+# whole sign-off of release 1.0, ECO 1 and ECO 2, at most three runs at a time, each top after the
+# partition run whose report its levels check and power read. Release 1.1's and 1.2's levels run with
+# --release, which also compares their figures with runs/signoff.csv. After a change that moves the
+# figures, name the levels in SIGNOFF_RECORDED on the command line, and they run with --record in place
+# of --release (the command refuses the two flags in one run).
+# The project's own checks follow on the three builds, side by side, each check's result on a line of
+# its own. The sign-off command ends with status 0 on an OPEN verdict, so the verdicts are read from the
+# reports: the later releases' levels must end SIGNOFF PASS, and release 1.0's SIGNOFF PASS or OPEN only
+# on their rows in signoff/pending.
+SIGNOFF_LEVELS := ekf_partition ekf_partition_eco1 ekf_top ekf_top_eco1 ekf_top_eco2
+SIGNOFF_RELEASE := ekf_partition_eco1 ekf_top_eco1 ekf_top_eco2
 SIGNOFF_RECORDED :=
 SIGNOFF_OPEN_ALLOWED := ekf_partition ekf_top
-SIGNOFF_CORES := 7
+# seven cores for each partition run, which meet at most one other run, and five for each top run
+signoff_cores = $(if $(findstring partition,$(1)),7,5)
+SIGNOFF_CHECK_LOGS := checks eco1_checks eco2_checks
 
-signoff: all eco1
+SIGNOFF_RUNS := $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+.PHONY: signoff-runs $(SIGNOFF_RUNS)
+signoff-run-ekf_top: signoff-run-ekf_partition
+signoff-run-ekf_top_eco1 signoff-run-ekf_top_eco2: signoff-run-ekf_partition_eco1
+
+# A failed run still lets the others go on, since its verdict is read afterwards.
+$(SIGNOFF_RUNS): signoff-run-%:
 	@mkdir -p $(SIGNOFF_DIR)
+	@flags=""; \
+	case " $(SIGNOFF_RELEASE) " in *" $* "*) flags="--release";; esac; \
+	case " $(SIGNOFF_RECORDED) " in *" $* "*) flags="--record";; esac; \
+	echo "signoff run signoff/$*.toml -j $(call signoff_cores,$*) $$flags (started $$(date -u +%H:%M:%S))"; \
+	signoff run signoff/$*.toml -j $(call signoff_cores,$*) $$flags > $(SIGNOFF_DIR)/$*.log 2>&1; \
+	echo "$$(tail -n 1 $(SIGNOFF_DIR)/$*.log) (ended $$(date -u +%H:%M:%S))"
+
+signoff-runs: $(SIGNOFF_RUNS)
+
+signoff: all eco1 eco2
 	@status=0; \
-	for pair in $(SIGNOFF_PAIRS); do \
-		jobs=""; \
-		for level in $${pair/:/ }; do \
-			flags=""; \
-			case " $(SIGNOFF_RELEASE) " in *" $$level "*) flags="--release";; esac; \
-			case " $(SIGNOFF_RECORDED) " in *" $$level "*) flags="--record";; esac; \
-			echo "signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $$flags (started $$(date -u +%H:%M:%S))"; \
-			signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $$flags > $(SIGNOFF_DIR)/$$level.log 2>&1 & \
-			jobs="$$jobs $$!"; \
-		done; \
-		for job in $$jobs; do wait $$job || status=1; done; \
-		for level in $${pair/:/ }; do tail -n 1 $(SIGNOFF_DIR)/$$level.log; done; \
-	done; \
+	$(MAKE) --no-print-directory -j 3 signoff-runs || status=1; \
 	echo "project checks (started $$(date -u +%H:%M:%S))"; \
 	$(MAKE) --no-print-directory checks > $(SIGNOFF_DIR)/checks.log 2>&1 & \
 	release_checks=$$!; \
 	$(MAKE) --no-print-directory eco1-checks > $(SIGNOFF_DIR)/eco1_checks.log 2>&1 & \
 	eco1_checks=$$!; \
+	$(MAKE) --no-print-directory eco2-checks > $(SIGNOFF_DIR)/eco2_checks.log 2>&1 & \
+	eco2_checks=$$!; \
 	wait $$release_checks || status=1; \
 	wait $$eco1_checks || status=1; \
+	wait $$eco2_checks || status=1; \
 	echo "== verdicts"; \
-	for pair in $(SIGNOFF_PAIRS); do \
-		for level in $${pair/:/ }; do \
-			tail -n 1 $(SIGNOFF_DIR)/$$level.log; \
-			case " $(SIGNOFF_OPEN_ALLOWED) " in \
-				*" $$level "*) python3 scripts/signoff_verdict.py --open-on signoff/pending $(SIGNOFF_DIR)/$$level/report.json || status=1;; \
-				*) python3 scripts/signoff_verdict.py $(SIGNOFF_DIR)/$$level/report.json || status=1;; \
-			esac; \
-		done; \
+	for level in $(SIGNOFF_LEVELS); do \
+		tail -n 1 $(SIGNOFF_DIR)/$$level.log; \
+		case " $(SIGNOFF_OPEN_ALLOWED) " in \
+			*" $$level "*) python3 scripts/signoff_verdict.py --open-on signoff/pending $(SIGNOFF_DIR)/$$level/report.json || status=1;; \
+			*) python3 scripts/signoff_verdict.py $(SIGNOFF_DIR)/$$level/report.json || status=1;; \
+		esac; \
 	done; \
-	echo "== project checks on release 1.0 ($(SIGNOFF_DIR)/checks.log)"; \
-	grep -E '^check [^ ]+: (PASS|FAIL)$$' $(SIGNOFF_DIR)/checks.log || { echo "FAIL no check results"; status=1; }; \
-	echo "== project checks on ECO 1 ($(SIGNOFF_DIR)/eco1_checks.log)"; \
-	grep -E '^check [^ ]+: (PASS|FAIL)$$' $(SIGNOFF_DIR)/eco1_checks.log || { echo "FAIL no check results"; status=1; }; \
+	for log in $(SIGNOFF_CHECK_LOGS); do \
+		echo "== project checks ($(SIGNOFF_DIR)/$$log.log)"; \
+		grep -E '^check [^ ]+: (PASS|FAIL)$$' $(SIGNOFF_DIR)/$$log.log || { echo "FAIL no check results"; status=1; }; \
+	done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
 	exit $$status

@@ -24,8 +24,8 @@ proc eco_net {reference} {
             # an input port's own buffer drives the logic
             set net [[$block findBTerm $name] getNet]
             set loads [$net getITerms]
-            if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getInst] getMaster] getName]]} {
-                set net [[[lindex $loads 0] getInst] findITerm Y] getNet]
+            if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
             }
         }
         default {
