@@ -190,10 +190,13 @@ places no other condition on the sender, which may change ``meas_data`` or
 drop ``meas_valid`` in any cycle without a transfer. A sender must not wait
 for ``meas_ready`` before raising ``meas_valid``.
 
-``meas_ready`` is low during a core reset and after it until the stores are
-cleared and a parameter set has been copied (section Resets). In normal
-operation it falls only when the spine is full, which happens when the
-intake of the partition that the next word is routed to has no room.
+``meas_ready`` is low during a core reset and after it until a parameter
+set has been copied (section Resets). In normal operation it falls only when
+the spine is full, which happens when the intake of the partition that the
+next word is routed to has no room, that is, when that partition holds 16
+measurements whose results have not been taken (a frame marker counts as
+one). It can stay low for up to 24 cycles after that partition has room
+again.
 
 .. list-table:: Measurement word (top link)
    :header-rows: 1
@@ -423,7 +426,7 @@ word and ``ahb_addr[1:0]`` is ignored.
      - copy busy
      - the core has started a commit (the first frame marker has been
        sent, or the commit is the first after a core reset) and has not yet
-       released the partitions
+       finished it. It falls after bit 0.
    * - 2
      - core in reset
      - the core domain is in reset
@@ -436,14 +439,18 @@ word and ``ahb_addr[1:0]`` is ignored.
      - all eight partitions wait at a frame marker
    * - 5
      - write lockout
-     - shadow and COMMIT writes are refused after a fabric reset
+     - from a fabric reset until the third rising edge after its release.
+       Shadow and COMMIT writes are refused while it is set.
    * - 31:6
      - zero
      -
 
 Bits 1 to 4 come from the core domain through two-flop synchronizers and
-follow the core with a delay of up to four fabric cycles. The unused bits of
-COMMIT and STATUS read as zero.
+follow the core with a delay of up to four fabric cycles. A read returns the
+registers as they stand in its data phase. Bits 1 and 4 stay set for at
+least 14 fabric cycles in every commit (bit 4 only when markers are sent),
+so reads back to back see them. The unused bits of COMMIT and STATUS read as
+zero.
 
 An OKAY response has no wait state, with ``ahb_readyout`` high and
 ``ahb_resp`` low in the single data-phase cycle. An ERROR response takes two
@@ -461,6 +468,9 @@ write sets STATUS bit 0 for the next transfer.
    * - transfer
      - response
      - effect
+   * - IDLE or BUSY transfer
+     - OKAY
+     - none
    * - read, any address, any size
      - OKAY
      - returns the word
@@ -476,14 +486,13 @@ write sets STATUS bit 0 for the next transfer.
    * - word write to STATUS or to an unmapped address
      - OKAY
      - ignored
-   * - transfer outstanding when a fabric reset takes effect, or accepted
-       by the bus during the reset
-     - ERROR after the reset
+   * - NONSEQ or SEQ transfer taken while the slave is in a fabric reset
+     - ERROR
      - nothing changes (section Resets)
 
-Reads are never refused. A write whose address phase meets a change of
-STATUS bit 0, 1 or 5 can be taken or refused. Its response says which, and
-a refused write changes nothing.
+Reads are refused only during a fabric reset. A write whose address phase
+meets a change of STATUS bit 0, 1 or 5 can be taken or refused. Its
+response says which, and a refused write changes nothing.
 
 
 Frame change
@@ -559,10 +568,10 @@ taken, and what becomes of its content is given in the second table below.
      - unaffected
    * - ``ahb_readyout``
      - unaffected, STATUS bit 2 set
-     - low
+     - high, low in the first cycle of an ERROR
    * - ``ahb_resp``
      - unaffected
-     - low
+     - low, high in an ERROR
    * - ``ahb_rdata``
      - unaffected
      - not defined
@@ -592,37 +601,42 @@ taken, and what becomes of its content is given in the second table below.
    * - commit pending, no frame marker sent
      - kept, copied after the reset
      - dropped
-   * - commit started (copy busy)
+   * - commit started and not yet acknowledged (STATUS bits 0 and 1 set)
      - copy abandoned, the commit stays pending and is copied in full after
        the reset
      - completes
-   * - AHB transfer outstanding or accepted during the reset
+   * - AHB response under way when the reset takes effect
+     - completes
+     - completes
+   * - AHB transfer taken during the reset
      - answered normally
-     - answered with ERROR after the reset
+     - answered with ERROR at once, nothing changes
 
 After a core reset, each partition clears its 256 records (256 core cycles)
-with its ``meas_ready`` low. The top holds ``meas_ready`` low until the
-clear has finished and a parameter set has been copied, whichever is later,
-so a measurement offered in the first cycle after the reset is not taken.
-The first commit after the reset is copied without a marker (section Frame
-change). STATUS bit 2 falls within four fabric cycles of the release and bit
-3 stays set until that copy has finished. The AHB slave answers normally
-during and after a core reset.
+with its ``meas_ready`` low. The top raises ``meas_ready`` once a parameter
+set has been copied, so a measurement offered in the first cycle after the
+reset is not taken. Words that it takes while the partitions still clear
+wait in the spine. The first commit after the reset is copied without a
+marker (section Frame change). STATUS bit 2 falls within four fabric cycles
+of the release and bit 3 stays set until that copy has finished. The AHB
+slave answers normally during and after a core reset.
 
-During a fabric reset ``ahb_readyout`` is low. The bus can still accept an
-address phase for the slave when its HREADY comes from another slave. At
-most one transfer can be outstanding in this way. Every fabric reset ends
-with a two-cycle ERROR response, in the first two cycles after the internal
-reset is released, which answers that transfer or one that was open when
-the reset began. When no transfer is open, no master takes the response,
-since HREADY from this slave matters only to a master in a data phase with
-it. After the reset, STATUS bit 0
-reads zero, the pending commit (if no marker was sent for it) is dropped,
-and shadow and COMMIT writes are refused (STATUS bit 5) for at least two
-and at most eight fabric cycles after ``ahb_readyout`` rises. A write
-offered in the first cycle after a fabric reset therefore ends with ERROR
-and changes nothing, whether the bus accepts its address phase during the
-reset or after it. Reads work as soon as ``ahb_readyout`` is high. A
+During a fabric reset the slave answers the bus and takes no transfer.
+IDLE and BUSY transfers get a zero-wait OKAY, as at any time. A NONSEQ or
+SEQ transfer whose address phase the slave takes in reset, from the third
+rising edge after the pin falls up to the edge that releases the internal
+reset, gets a two-cycle ERROR at once. A reset does not cut a response. An
+ERROR that has begun gets its second cycle, and a write whose OKAY data
+phase ends at the first edge of the reset takes effect. After the reset,
+STATUS bit 0 reads zero and the pending commit (if no marker was sent for
+it) is dropped. Reads get OKAY with the word from the first edge after the
+release. The slave refuses a shadow or COMMIT write (STATUS bit 5) whose
+address phase it takes up to the third rising edge after the internal reset
+is released, and takes one from the fourth edge on. The STATUS
+synchronizers are valid again by then, so no write lands during a copy. A
+shadow or COMMIT write offered in the first cycle after a fabric reset
+therefore ends with ERROR and changes nothing, whether the slave takes its
+address phase during the reset or after it. A
 fabric reset does not disturb the core. Results keep coming, and the
 partitions keep the parameter set they hold.
 
@@ -666,13 +680,17 @@ Ordering
        before the first marker
    * - fabric reset with a commit pending and no marker sent
      - the commit is dropped. A start-of-frame measurement that reaches the
-       distributor within a few core cycles of the reset may still take it.
-   * - AHB transfer accepted by the bus while the slave is in reset
-     - held with ``ahb_readyout`` low, answered with ERROR after the reset
+       distributor within ten core cycles after ``fabric_rst_n`` falls may
+       still take it.
+   * - AHB transfer taken while the slave is in a fabric reset
+     - answered at once with a two-cycle ERROR, nothing changes
+   * - fabric reset during an ERROR response
+     - the ERROR gets its second cycle
    * - core reset during a copy
      - the copy is abandoned and every track is lost. The partitions wait
        for a parameter set, and the commit, still pending, is copied in full
-       once the reset has ended.
+       once the reset has ended. A core reset after the acknowledge loses the
+       set, as a later one does.
    * - core reset with a commit pending
      - the commit is copied as soon as the core is out of reset
 
@@ -683,9 +701,12 @@ Throughput
 Each partition runs one update every 512 / ``FMA_COUNT`` core cycles, which
 is 512 cycles with the default ``FMA_COUNT`` of 1. It does so whenever its
 intake holds a measurement and its result register is free. A frame
-marker takes no update slot. The collector can shift single results by a
-few cycles when results of several partitions meet, so the interval seen at
-the top between two results of one partition is 512 cycles on average.
+marker takes no update slot. The collector can shift single results by up
+to 24 cycles (``res_ready`` high) when results of several partitions meet,
+so the interval seen at the top between two results of one partition is
+512 cycles on average. Frame times run from the first measurement taken,
+with the stores cleared and the partitions idle, to the last result taken,
+with ``res_ready`` high.
 
 .. list-table::
    :header-rows: 1
@@ -707,7 +728,8 @@ Partition interface
 All partition inputs are captured in flops next to their pins, and all
 outputs leave from flops. ``core_rst_n`` of a partition is a registered
 copy of the top's synchronized core reset, so the partition uses it as a
-synchronous reset.
+synchronous reset. The partition leaves reset one cycle after it first
+samples ``core_rst_n`` high. Inputs sampled at that edge are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -764,8 +786,9 @@ synchronous reset.
    * - ``frame_go``
      - in
      - 1
-     - one-cycle pulse that releases a partition waiting at a marker.
-       Ignored when the partition does not wait.
+     - one-cycle pulse that releases a partition waiting at a marker. A
+       pulse sampled at an edge after which ``frame_wait`` is high releases
+       the partition. Others are ignored.
    * - ``frame_wait``
      - out
      - 1
@@ -817,13 +840,16 @@ sees ``res_ready`` only through its pin flop, so ``res_valid`` is high for
 single cycles. After each such cycle it is low for at least one cycle, in
 which the partition learns from the captured ``res_ready`` whether the word
 was taken. If it was not, the same word is offered again. The top takes a
-word only in a cycle in which ``res_valid`` is high.
+word only in a cycle in which ``res_valid`` is high. A measurement that
+finds the partition idle has ``res_valid`` sampled high 423 cycles after its
+transfer (219 with ``FMA_COUNT`` = 2).
 
 When a frame marker reaches the head of the intake and no update is
 running, the partition raises ``frame_wait`` and holds it until a
 ``frame_go`` pulse. The marker then leaves the intake and ``frame_wait``
 falls. Parameter words written while the partition waits, or before its
-first measurement after a reset, apply to the measurements that follow.
+first measurement after a reset, apply to the measurements that follow. A
+word sampled with ``frame_go`` also applies.
 
 
 Track record

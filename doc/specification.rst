@@ -433,24 +433,26 @@ intakes ahead of the measurement. A partition stops when the marker is at
 the head of its intake and its current update has finished, so all
 measurements of the old frame have been filtered with the old set. When all
 eight wait, the core copies the shadow words over the parameter bus,
-acknowledges the request and pulses ``frame_go``. Copy busy falls after the
-release.
+acknowledges the request and pulses ``frame_go`` in the same cycle. Copy
+busy falls a few cycles after the release, once the fabric has dropped the
+request.
 
-Copy busy is set before the first marker and held until the release, and
-from then on the copy no longer depends on the request. A commit is
-therefore started from the marker on, and it completes even if a fabric
-reset clears the request in the middle (the shadow words keep their values).
-A request that a fabric reset clears before any marker has been sent is
-dropped. The slave refuses shadow and COMMIT writes while the request or the
-synchronized copy busy is set, and during the lockout after a fabric reset,
-which lasts until the synchronized flags are valid again.
+Copy busy is set before the first marker, and from then on the copy no
+longer depends on the request. A commit is therefore started from the marker
+on, and it completes even if a fabric reset clears the request in the middle
+(the shadow words keep their values). A request that a fabric reset clears
+before any marker has been sent is dropped. The slave refuses shadow and
+COMMIT writes while the request or the synchronized copy busy is set, and
+during the lockout after a fabric reset, which lasts until the synchronized
+flags are valid again.
 
 After a core reset the partitions hold no valid parameter set. The top keeps
 ``meas_ready`` low until a commit has been copied, and copies the first
 commit as soon as it is pending, with no marker, because the partitions are
 empty. A core reset abandons a copy in progress. The request stays set in
 the fabric domain, so the same commit is copied again from its first word
-once the core is out of reset.
+once the core is out of reset. A core reset after the acknowledge finds no
+request, so the set is lost and software commits again.
 
 Resets
 ~~~~~~
@@ -464,10 +466,13 @@ an asynchronous reset. Each partition gets a registered copy of the
 synchronized core reset on its ``core_rst_n`` pin.
 
 No port takes a transfer while the logic behind it is in reset. During a
-fabric reset the slave holds ``ahb_readyout`` low. It records a transfer
-that the bus accepts in that time, or one left outstanding when the reset
-took effect, and answers it with ERROR once the reset has ended, since
-dropping it would hang the bus and answering OKAY would lose a write. The
+fabric reset the AHB slave answers every NONSEQ or SEQ transfer with a
+two-cycle ERROR and gives IDLE and BUSY a zero-wait OKAY, as at any time.
+Its response flops have no reset, so that a reset never cuts an ERROR. Low
+HREADY means the first cycle of an ERROR or another slave's wait state, and
+either is followed by ``ahb_readyout`` high with ``ahb_resp`` kept. From
+any power-up state, ``ahb_readyout`` is known after one edge without a
+transfer, and ``ahb_resp`` after the next edge with HREADY high. The
 port-level behaviour of both resets is tabled in the interface (section
 Resets).
 
