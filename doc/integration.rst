@@ -79,6 +79,31 @@ Release 1.1 (ECO 1) changes the partition's function only. ``make eco1`` builds 
 The partition's ports, pins, outline, placement and clock tree are those of release 1.0, so the SoC
 takes the partition's new GDS and Liberty without a change to its own floorplan or wiring.
 
+Release 1.2 (ECO 2) changes the AHB slave of the top and keeps release 1.1's partition. ``make
+eco2`` builds the top's views under ``build/eco2/ekf_top/`` from release 1.0's routed top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - release 1.2
+   * - partition views
+     - release 1.1's, in ``eco1/ekf_partition/``
+   * - top GDS
+     - ``eco2/ekf_top/final.gds``, the ECO's top cells with release 1.1's partition GDS merged
+   * - top netlist, parasitics, timing models and constraints
+     - ``eco2/ekf_top/``, written from the ECO's routed database, the timing models on release
+       1.1's partition
+   * - top abstract
+     - ``eco2/ekf_top/ekf_top.lef``, byte for byte release 1.0's
+   * - scan order
+     - ``eco2/ekf_top/scan_chain4.txt`` as released, ``scan_chain5.txt`` one flop shorter (923)
+
+The top's ports, pins, outline, partition placement, power grid and clock tree are those of release
+1.0, so the SoC takes the top's new GDS, netlist and Liberty without a change to its own floorplan
+or wiring.
+
 No netlist, DEF or GDS of either level contains the withdrawn ``fakeram_256x128``, which
 ``make withdrawn-macro`` checks. The store macro ``fakeram_256x64`` has a typical timing view only,
 which the constraints derate by 10% early and late at every corner. Every timing figure of a path

@@ -423,3 +423,14 @@ macros over the core. The record of each run is named in the last column.
      - 1030.3 x 290.8 um die
      - ``release_1_1.rst`` (SIGNOFF PASS, 30 checks, lock and record among them; every project check of
        both builds passes)
+   * - 29cd89c
+     - top
+     - ECO 2, ``make signoff`` of release 1.2 from a fresh clone, ``--record``
+     - +180.4
+     -
+     - +9.4
+     - 0
+     - 0 judged
+     - 1030.3 x 290.8 um die
+     - ``release_1_2.rst`` (SIGNOFF PASS, 30 checks; record written, not compared; every project check
+       of the three builds passes), ``eco2_top.rst`` (7 cells added, 13 removed)

@@ -61,3 +61,19 @@ ekf_top_eco1,setup_slack_ns,0.18045
 ekf_top_eco1,synth_cells,14466
 ekf_top_eco1,timed_endpoints,18424
 ekf_top_eco1,wire_length_um,568291
+ekf_top_eco2,bench_cycles,33071
+ekf_top_eco2,bench_random_frame_cycles,19461
+ekf_top_eco2,bench_update_interval_cycles,512
+ekf_top_eco2,cell_area_um2,2925.55
+ekf_top_eco2,core_area_um2,32547.8
+ekf_top_eco2,die_area_um2,299607
+ekf_top_eco2,excepted_endpoints,168
+ekf_top_eco2,exceptions,24
+ekf_top_eco2,hold_slack_ns,0.009395
+ekf_top_eco2,max_delays_ns,3.75
+ekf_top_eco2,period_ns,1.25
+ekf_top_eco2,power_mw,244.217
+ekf_top_eco2,setup_slack_ns,0.18045
+ekf_top_eco2,synth_cells,14364
+ekf_top_eco2,timed_endpoints,18420
+ekf_top_eco2,wire_length_um,568314
