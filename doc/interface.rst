@@ -196,7 +196,9 @@ the spine is full, which happens when the intake of the partition that the
 next word is routed to has no room, that is, when that partition holds 16
 measurements whose results have not been taken (a frame marker counts as
 one). It can stay low for up to 24 cycles after that partition has room
-again.
+again. It also falls for two cycles when a start-of-frame measurement with
+a commit pending reaches the distributor, while the frame marker is sent
+ahead of it.
 
 .. list-table:: Measurement word (top link)
    :header-rows: 1
@@ -446,11 +448,11 @@ word and ``ahb_addr[1:0]`` is ignored.
      -
 
 Bits 1 to 4 come from the core domain through two-flop synchronizers and
-follow the core with a delay of up to four fabric cycles. A read returns the
-registers as they stand in its data phase. Bits 1 and 4 stay set for at
-least 14 fabric cycles in every commit (bit 4 only when markers are sent),
-so reads back to back see them. The unused bits of COMMIT and STATUS read as
-zero.
+follow the core with a delay of up to four fabric cycles. While bit 5 is
+set, bits 1 to 4 are not valid. A read returns the registers as they stand
+in its data phase. Bits 1 and 4 stay set for at least 14 fabric cycles in
+every commit (bit 4 only when markers are sent), so reads back to back see
+them. The unused bits of COMMIT and STATUS read as zero.
 
 An OKAY response has no wait state, with ``ahb_readyout`` high and
 ``ahb_resp`` low in the single data-phase cycle. An ERROR response takes two
@@ -715,7 +717,7 @@ with ``res_ready`` high.
    * - frame of 2,048 measurements
      - frame time
    * - in ID order
-     - 131,086 core cycles (163.9 us)
+     - at most 131,086 core cycles (163.9 us)
    * - in random ID order
      - 169.0 to 183.7 us over 20 random orders
    * - budget
