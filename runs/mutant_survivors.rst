@@ -202,3 +202,22 @@ The comparison covers the stimulus of the twelve runs alone, with the bench's ow
 ready pattern at their default seed. It ran in Verilator with seeds 1 and 2 and in four states in the
 team's simulator. Other seeds, the sign-off command's all-ones start and gate-level netlists were not
 run, and a zero start only in the first comparison.
+
+
+Retry at commit 412d005
+-----------------------
+
+The partition's draw was run again with the sign-off command 1.6d (``signoff run
+signoff/ekf_partition.toml --only mutants -j 8``, 575 s), with the RTL, bench and configuration
+unchanged since the runs above. The result is the same:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 575 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           pass control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The survivors are again 2, 9, 21, 27 and 29. Each bounded proof ran as ``dprove -r -m -j -F 2 -V 0
+-A 8 -E 500`` under ``prlimit --cpu=20`` and ended ``Reached limit on the number of timeframes (8).``,
+and each unbounded one (``pdr`` under ``prlimit --cpu=16``) stopped with no verdict after 9 to 13 s
+of search. The ``tool:`` row in ``signoff/pending`` stands as it was.

@@ -201,7 +201,7 @@ Not run
 -------
 
 ``ekf_top_eco2`` ran with ``--record``, so it was not judged against the record or under the
-release bars; a later ``make signoff`` runs it with ``--release``. DRC was judged on the default
+release bars here. A later run on this build did both and passed (``release_1_2_bars.rst``). DRC was judged on the default
 draw of windows only. The ECO's bench runs in the team's simulator (``make eco2-sim`` and ``make
 eco2-sim-control``) are not part of ``make signoff`` and were run on the working tree before the
 clone (twelve of twelve passing on the patched RTL, twelve of twelve failing on release 1.1's).

@@ -434,3 +434,23 @@ macros over the core. The record of each run is named in the last column.
      - 1030.3 x 290.8 um die
      - ``release_1_2.rst`` (SIGNOFF PASS, 30 checks; record written, not compared; every project check
        of the three builds passes), ``eco2_top.rst`` (7 cells added, 13 removed)
+   * - 412d005
+     - partition
+     - mutants alone, release 1.0's draw again
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutant_survivors.rst`` (25 of 30, the same five survivors, proofs undecided)
+   * - 412d005
+     - top
+     - ECO 2, release run (``--release``) on the build of 29cd89c
+     - +180.4
+     -
+     - +9.4
+     - 0
+     - 0 judged
+     - 1030.3 x 290.8 um die
+     - ``release_1_2_bars.rst`` (SIGNOFF PASS, 31 checks, record compared)
