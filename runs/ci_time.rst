@@ -53,3 +53,38 @@ Step times of the second run::
     --- rtl_top_eco1 passed in 1162 s
     --- rtl_top passed in 1580 s
     18 passed, 0 failed, 0 open
+
+
+CI time of release 1.2
+----------------------
+
+Release 1.2 added ECO 2's RTL step (``rtl_top_eco2``) and its synthesis, equivalence and early run,
+and ``rtl_top_eco2`` was given ``-j 4``. Timed from a fresh clone of e3384b7 in the same way (bash's
+``time``, nothing else running), ``.ci/run`` passed all 22 steps in 32 min 37 s, and
+``rtl_top_eco2`` took 1,955 s of it. Its bench was built 15 minutes after the start, and its
+twelve runs, of 2 to 4 s each, ended only when its coverage build did, 17 minutes later: at four
+cores the command builds the two one after the other and the bench runs wait, as ``rtl_top_eco1``
+did before.
+
+With ``-j 5`` for ``rtl_top_eco2``, as for the other two RTL steps (e8be582), the same run passed
+all 22 steps in 21 min 4 s:
+
+==========================================  ================  ==================
+run                                         wall time         user CPU
+==========================================  ================  ==================
+e3384b7, ``rtl_top_eco2`` at ``-j 4``       32 min 37 s       9,576 s
+e8be582, ``rtl_top_eco2`` at ``-j 5``       21 min 4 s        10,346 s
+==========================================  ================  ==================
+
+``rtl_top_eco2`` took 1,115 s, and the longest step is again ``rtl_top`` with the top's mutants
+(1,262 s). The run is still about a minute over the 20-minute aim, for the reason given above.
+
+Step times of the second run::
+
+    --- rtl_partition passed in 619 s
+    --- rtl_top passed in 1262 s
+    --- rtl_top_eco1 passed in 930 s
+    --- rtl_top_eco2 passed in 1115 s
+    --- early_partition passed in 366 s
+    --- early_top_eco2 passed in 161 s
+    22 passed, 0 failed, 0 open
